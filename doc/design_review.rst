@@ -1,0 +1,105 @@
+Amrum-SPF design review
+=======================
+
+Before design work started, the architecture of Amrum-SPF was reviewed against
+the requirements by readers who had no part in it. They worked concrete cases
+through it and reported only faults they could show, each with its failing
+case. The architecture was then fixed. The table gives each finding, its
+severity, the fix or the reason for none, and the testbench run or flow run
+that covers it. Testbench runs are named by their plusargs. Any later change
+to the architecture is reviewed in the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Units of 64 bytes with one candidate each. An end-of-unit record took
+       a ninth verify cycle per unit, and a beat with two candidates took two
+       extractor cycles. Throughput fell to 7.1 to 7.5 bytes a cycle.
+     - high
+     - No end-of-unit record. The candidate queue holds only beats with
+       candidates, and the extractor hands over one candidate every eight
+       cycles, back to back across entries.
+     - ``+test=workload`` (``scan_bytes_per_cycle`` at least 7.9)
+   * - R2
+     - ``hit_ready`` low, or 16 hits from one candidate. The compare stage
+       wrote two records a cycle into a full hit queue and dropped records.
+     - high
+     - A row pair is issued only when the hit queue has room for it and for
+       every pair in flight. Nothing stalls between a macro read and its
+       capture.
+     - ``+test=flood``, overflow assertions in every run
+   * - R3
+     - ``rst_core_n`` falls just after an edge. ``in_ready`` and
+       ``hit_valid`` stayed high for one to three edges, and a stale
+       ``reg_ack`` could answer the first request after ``rst_reg_n``.
+     - high
+     - Reset synchronizers with asynchronous clear, off the chains.
+       ``in_ready``, ``hit_valid`` and ``reg_ack`` gated by their
+       synchronizer output. No ``reg_ack`` during core reset, and no new
+       request until the core's acknowledge has fallen. No read side effects.
+     - ``+test=core_reset +seed=1``, ``+test=core_reset +seed=2``,
+       ``+test=reg_reset``
+   * - R4
+     - The table row draws about 76 mW in 27,000 um2. With alternating bumps
+       on a 50 um array, each rail had one bump per 5,000 um2 and the drop
+       reached 3 to 7%.
+     - high
+     - Grid sized for the table row, fed from bumps 40 um apart on each rail,
+       modelled as 16 um pads on the M9 straps.
+     - Early IR run at the floorplan, ``signoff`` ir check
+   * - R5
+     - A driver puts position p's vector in row bits 32p+31..32p, but the
+       macro layout was bit g*8+p. Group bits landed on other groups and hits
+       were missed.
+     - medium
+     - ROW_DATA word p is position p's match vector. The lane wrapper
+       permutes it to macro bit g*8+p by wiring.
+     - ``+test=registers``
+   * - R6
+     - Read-modify-write of a row. A lane read refreshed only one channel's
+       staging, and the following write gave six lanes stale words.
+     - medium
+     - ROW_DATA is write staging, written alike in every channel, and every
+       write command takes all words. Reads return in ROW_RESULT.
+     - ``+test=registers``
+   * - R7
+     - A sub-pattern loaded while a unit is open. The carry still held the
+       old rows' bits for earlier bytes, and its first hit was missed.
+     - medium
+     - A table write sets the carry registers to all ones.
+     - ``+test=table_load``
+   * - R8
+     - Sub-pattern "abc" with mask 0xE0 in the middle of a unit. Masked-out
+       positions set no table bit, and the prefilter rejected a window that
+       the exact check accepts.
+     - medium
+     - A position outside a member's mask sets its group's bit in all 256
+       rows. Absent positions pass, at a cost of about two false candidates
+       per unit start.
+     - ``+test=boundaries``
+   * - R9
+     - Staging registers beside ``wd_in`` need about 50 ps of hold at every
+       corner, about 2,500 hold buffers per channel.
+     - medium
+     - Two-cycle multicycle on staging to ``wd_in``, backed by an assertion
+       that the staging never changes within two cycles of a write strobe.
+     - The assertion in every testbench run, hold-buffer count after the
+       clock tree
+   * - R10
+     - The kit update adds 6 to 10% wire capacitance, enough to push a
+       345 ps tree past 350 ps, and drive-1 inverters may be 11 to 12% of all
+       instances, leaving little of the ECO's 15%.
+     - medium
+     - First closure at insertion of at most 340 ps and setup slack of at
+       least 15 ps at SS, with the installed kit's cells. The banned instances
+       are counted in the first full pass to know the ECO's size before
+       closure.
+     - Insertion-delay script at first closure, banned-instance count in the
+       first full pass

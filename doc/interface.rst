@@ -1,0 +1,532 @@
+Amrum-SPF interface
+===================
+
+Amrum-SPF takes a stream of payload beats on its west edge, eight byte lanes a
+cycle, and returns one 64-bit record on its east edge for every sub-pattern
+that matches exactly. A register port on the south edge loads the tables and
+fragments, enables the stream and reads the candidate counters. This document
+gives what you see at the ports and registers. The internal design is in the
+Amrum-SPF specification.
+
+The block has one parameter, ``GROUPS`` (match groups per table row, 16 to 32,
+default 32). Where a figure below depends on it, it is given for the default.
+
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 8 12 54
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Description
+   * - ``clk_core``
+     - 1
+     - in
+     - south
+     -
+     - Core clock, 0.909 ns (1.1 GHz)
+   * - ``rst_core_n``
+     - 1
+     - in
+     - south
+     - async
+     - Core reset, active low, asserted asynchronously, released through a
+       synchronizer
+   * - ``clk_reg``
+     - 1
+     - in
+     - south
+     -
+     - Register port clock, 5.0 ns (200 MHz), asynchronous to ``clk_core``
+   * - ``rst_reg_n``
+     - 1
+     - in
+     - south
+     - async
+     - Register port reset, active low, like ``rst_core_n``
+   * - ``in_valid``
+     - 1
+     - in
+     - west
+     - ``clk_core``
+     - Beat valid
+   * - ``in_ready``
+     - 1
+     - out
+     - west
+     - ``clk_core``
+     - Beat accepted when high together with ``in_valid``
+   * - ``in_data``
+     - 64
+     - in
+     - west
+     - ``clk_core``
+     - Payload, byte of lane i on bits 8i+7..8i
+   * - ``in_be``
+     - 8
+     - in
+     - west
+     - ``clk_core``
+     - Bit i set when lane i holds a byte
+   * - ``in_sop``
+     - 1
+     - in
+     - west
+     - ``clk_core``
+     - First beat of a scan unit
+   * - ``in_eop``
+     - 1
+     - in
+     - west
+     - ``clk_core``
+     - Last beat of a scan unit
+   * - ``in_ctx``
+     - 12
+     - in
+     - west
+     - ``clk_core``
+     - Context of the unit, taken from the beat with ``in_sop``
+   * - ``hit_valid``
+     - 1
+     - out
+     - east
+     - ``clk_core``
+     - Record valid
+   * - ``hit_ready``
+     - 1
+     - in
+     - east
+     - ``clk_core``
+     - Record taken when high together with ``hit_valid``
+   * - ``hit_data``
+     - 64
+     - out
+     - east
+     - ``clk_core``
+     - Hit record
+   * - ``reg_req``
+     - 1
+     - in
+     - south
+     - ``clk_reg``
+     - Request, held until ``reg_ack``
+   * - ``reg_we``
+     - 1
+     - in
+     - south
+     - ``clk_reg``
+     - Write when high, read when low
+   * - ``reg_addr``
+     - 8
+     - in
+     - south
+     - ``clk_reg``
+     - Word address
+   * - ``reg_wdata``
+     - 32
+     - in
+     - south
+     - ``clk_reg``
+     - Write data
+   * - ``reg_ack``
+     - 1
+     - out
+     - south
+     - ``clk_reg``
+     - One-cycle acknowledge
+   * - ``reg_rdata``
+     - 32
+     - out
+     - south
+     - ``clk_reg``
+     - Read data, valid in the ``reg_ack`` cycle, 0 for writes
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     - static
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - 1
+     - in
+     - south
+     - static
+     - Test mode, bypasses both reset synchronizers, 0 in functional use
+   * - ``scan_in``
+     - 8
+     - in
+     - south
+     - shift
+     - Scan chain inputs (chain 7 on ``clk_reg``, the others on ``clk_core``)
+   * - ``scan_out``
+     - 8
+     - out
+     - south
+     - shift
+     - Scan chain outputs
+
+``in_ready``, ``hit_valid``, ``hit_data``, ``reg_ack`` and ``reg_rdata`` come
+from registers. ``in_ready`` and ``hit_valid`` are gated by the core reset
+synchronizer output and ``reg_ack`` by the register-clock one, so no transfer
+completes while the reset of its domain is asserted.
+
+The port timing is given relative to the clock of each port, at the slow
+corner.
+
+============================  ==================  ===================
+Ports                         Input delay (ns)    Output delay (ns)
+============================  ==================  ===================
+``in_*``                      0.360               0.400
+``hit_*``                     0.480               0.480
+``reg_*``                     2.0                 2.0
+every port in scan shift      3.0                 3.0
+============================  ==================  ===================
+
+In scan shift both clocks run at 10 ns.
+
+
+Stream input
+------------
+
+A beat is accepted on a rising edge of ``clk_core`` on which ``in_valid`` and
+``in_ready`` are both high. ``in_valid`` may rise and fall freely. A beat
+offered while ``in_ready`` is low waits, and its signals must stay stable
+until it is accepted.
+
+Scan units
+~~~~~~~~~~
+
+A beat with ``in_sop`` opens a scan unit. Its context is that beat's
+``in_ctx``, and lane 0 of that beat has byte offset 0. A beat with ``in_eop``
+closes the unit after that beat, and a beat with both is a unit of one beat.
+``in_ctx`` of the other beats is ignored.
+
+Lane i of a beat is present when ``in_be[i]`` is 1. Every pattern of ``in_be``
+is legal, including all zeros and holes in the middle of a beat. Offsets count
+lanes, not present bytes. Lane i of the n-th beat of a unit (n from 0) has
+offset 8n + i whether or not it is present. Offsets are 32 bits wide and wrap.
+
+Windows and candidates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each present lane j of a beat ends one window (window j). The window's eight
+positions p = 0 (oldest) to 7 (lane j itself) hold the bytes at unit lane
+positions 8n + j - 7 + p. A position is absent when it lies before the unit's
+first lane or on a lane whose ``in_be`` bit was 0. A lane that is not present
+ends no window.
+
+The prefilter table has 256 rows, one per byte value. Row r holds one bit
+T[r][p][g] for every position p and group g. The pair (window j, group g) is a
+candidate when every position p of the window is absent or has T[byte at
+p][p][g] = 1. Absent positions pass, which lets a sub-pattern shorter than
+eight bytes be found at the start of a unit.
+
+A table write (ROW_CMD op 0) makes every position that comes from an earlier
+beat pass the prefilter. After a table write, the windows of the next beat of
+a unit are therefore filtered on that beat's own lanes only. The earlier bytes
+are still present for the exact check below.
+
+Exact check
+~~~~~~~~~~~
+
+Group g has 16 members. Member b*8 + k (bank b = 0 or 1, k = 0 to 7) is
+fragment row g*8 + k of bank b. For every candidate, all 16 members are
+checked against the window. A member hits when its valid bit is 1 and, for
+every position i whose mask bit is 1, position i is present and its byte
+equals prefix byte i. The row layout is given in the Amrum-SPF specification,
+section Memories.
+
+Each hit gives one record.
+
+===========  =========================================================
+Bits         Field
+===========  =========================================================
+63:52        Context of the unit
+51:36        Sub-pattern index of the member
+35:32        0
+31:0         Offset of the window's last byte (lane j)
+===========  =========================================================
+
+Record order
+~~~~~~~~~~~~
+
+Records leave in exactly this order: by beat in stream order, then window 0 to
+7, then group ascending, then k ascending, and for the same k bank 0 before
+bank 1. The order does not depend on timing. There is no record at the end of
+a unit.
+
+
+Hit output
+----------
+
+A record is taken on a rising edge of ``clk_core`` on which ``hit_valid`` and
+``hit_ready`` are both high. While ``hit_ready`` is low, ``hit_valid`` and
+``hit_data`` hold. ``hit_ready`` may be low for any time, in which case the
+block stops checking candidates and, when its candidate queue is full, drops
+``in_ready``. No record is lost.
+
+Throughput
+----------
+
+The input accepts one beat every cycle (64 bits at 1.1 GHz, 70.4 Gb/s) while
+candidates average at most one every eight cycles and records average at most
+one a cycle with ``hit_ready`` high. Every candidate occupies both verify
+engines for exactly eight cycles, unless they wait for room in the hit queue.
+Beats without candidates pass at full rate while the engines are busy, as long
+as the candidate queue has room. Above these rates ``in_ready`` falls. The
+sustained figure that the testbench measures (``scan_bytes_per_cycle``,
+payload bytes accepted per cycle over the measured window) must be at least
+7.9.
+
+While CTRL.ENABLE is 0, ``in_ready`` is low. Beats already accepted are
+processed, and an open unit stays open.
+
+
+Register port
+-------------
+
+Protocol
+~~~~~~~~
+
+You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold
+all four stable until ``reg_ack`` has been high for one ``clk_reg`` cycle. For
+a read, ``reg_rdata`` is valid in the ``reg_ack`` cycle. For a write it is 0
+in that cycle. You may lower ``reg_req`` in the cycle after ``reg_ack``, or
+keep it high with the next access on the other signals, which then starts as a
+new request (back to back). Accesses are carried out one at a time, in the
+order they are given.
+
+The request crosses into ``clk_core`` through a four-phase handshake, and its
+latency depends on the phase of the two clocks. Your driver must wait for
+``reg_ack`` and never count cycles. A write to ROW_CMD is acknowledged only
+after its row operation has completed, so the next access sees its result.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Addresses not listed read 0 and ignore writes,
+and so do register bits not listed. No register has a side effect on read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 10 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x5350_0120
+     - [31:16] 0x5350, [15:8] version 0x01, [7:0] ``GROUPS``
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x0
+     - [0] ENABLE, the stream is accepted
+   * - 0x02
+     - STATUS
+     - RO, W1C
+     - 0x1
+     - [0] IDLE (RO), [1] FLOOD, [2] PROTOCOL_ERROR, [3] CMD_ERROR (all three
+       W1C)
+   * - 0x03
+     - FLOOD_LIMIT
+     - RW
+     - 0xFFFF_FFFF
+     - Candidate count above which FLOOD is set
+   * - 0x04
+     - UNIT_CANDIDATES
+     - RO
+     - 0x0
+     - Candidates of the open unit, 0 when no unit is open
+   * - 0x05
+     - LAST_UNIT_CANDIDATES
+     - RO
+     - 0x0
+     - Candidates of the last closed unit
+   * - 0x06
+     - MAX_UNIT_CANDIDATES
+     - RW
+     - 0x0
+     - Largest running count of any unit since the register was last written
+   * - 0x07
+     - FLOOD_CONTEXT
+     - RO
+     - 0x0
+     - [11:0] context of the unit that last set FLOOD
+   * - 0x08
+     - ROW_CMD
+     - WO
+     - none
+     - [7:0] row, [10:8] select, [13:12] op. Reads 0.
+   * - 0x10 to 0x17
+     - ROW_DATA
+     - RW
+     - none (unknown)
+     - Write staging, word 0 to 7
+   * - 0x18 to 0x1F
+     - ROW_RESULT
+     - RO
+     - none (unknown)
+     - Row returned by the last read command, word 0 to 7
+
+The ID reset value is given for ``GROUPS`` = 32 (0x5350_0110 at 16).
+
+STATUS.IDLE reads 1 when no beat, candidate or record is inside the block and
+``hit_valid`` is low. FLOOD, PROTOCOL_ERROR and CMD_ERROR stay set until you
+write a 1 to their bit. Writing 0 leaves a bit unchanged, and bit 0 ignores
+writes.
+
+Row commands
+~~~~~~~~~~~~
+
+You load a row by writing its words into ROW_DATA and then writing ROW_CMD. A
+write command takes all eight staging words. The staging has no reset, and
+after power-up you must write every word that the command uses before the
+first write command. You read a row by writing ROW_CMD with a read op and then
+reading ROW_RESULT.
+
+======  ===================  ===========================  ==========================
+Op      Command              Select                       Target
+======  ===================  ===========================  ==========================
+0       table write          ignored                      row of all eight lanes
+1       table read           lane 0 to 7                  row of that lane
+2       fragment write       bank 0 or 1                  row of that bank
+3       fragment read        bank 0 or 1                  row of that bank
+======  ===================  ===========================  ==========================
+
+A command runs only while CTRL.ENABLE is 0 and STATUS.IDLE is 1. Otherwise it
+is ignored and sets STATUS.CMD_ERROR. A fragment command with a select of 2 to
+7 is also ignored and sets CMD_ERROR.
+
+The words have these layouts, in ROW_DATA for a write and in ROW_RESULT for a
+read.
+
+* Table rows: word p is position p's match vector, with bit g for group g.
+  Bits at and above ``GROUPS`` read 0 and are ignored on write. The eight table
+  copies are always written together and hold the same rows. A read of any
+  lane returns the same row.
+* Fragment rows: words 0 to 3 hold row bits 127..0, with word 0 holding bits
+  31..0. Words 4 to 7 are ignored on write and read 0 in ROW_RESULT after a
+  fragment read.
+
+A read of ROW_DATA returns the staging word as written. At ``GROUPS`` = 16,
+bits 31..16 of words 4 to 7 read 0.
+
+ROW_RESULT keeps the row until the next read command, or until the next beat
+(for a table read) or candidate (for a fragment read) passes the lane or bank
+that was read, because scanning reuses the capture registers. Read ROW_RESULT
+before you set CTRL.ENABLE again.
+
+To build a table row for a group, set bit g of word p in row r when byte value
+r at position p is accepted by some member of group g. A position outside a
+member's byte mask must set its group's bit at that position in all 256 rows,
+or the member is never found.
+
+Candidate counts and FLOOD
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidates of a beat are its candidate (window, group) pairs, from 0 to 8
+x ``GROUPS``. Beats are counted in stream order.
+
+* UNIT_CANDIDATES adds the candidates of every beat of the open unit.
+* A beat with ``in_sop`` while a unit is open moves the old unit's count to
+  LAST_UNIT_CANDIDATES before it counts its own candidates for the new unit.
+* The beat with ``in_eop`` moves the count, including its own candidates, to
+  LAST_UNIT_CANDIDATES, and UNIT_CANDIDATES returns to 0.
+* MAX_UNIT_CANDIDATES takes the running count whenever that is larger.
+* All three saturate at 0xFFFF_FFFF.
+* FLOOD is set, and FLOOD_CONTEXT takes the unit's context, in the update in
+  which the running count becomes greater than FLOOD_LIMIT. A unit sets FLOOD
+  at most once. At the reset value of FLOOD_LIMIT, FLOOD is never set.
+
+The counters are updated a few cycles after the beat is accepted. They are
+exact when STATUS.IDLE reads 1, and you should read them then.
+
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests meet on one register, memory
+or unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Row command while the stream is enabled or the block is not idle
+     - Ignored, CMD_ERROR is set. A row command and scanning never overlap.
+   * - Two row commands
+     - Carried out in the order you write them, one after the other, because
+       the port acknowledges a ROW_CMD write only when its row operation has
+       completed.
+   * - Table write and fragment write
+     - The order is free, because the memories are independent.
+   * - ROW_DATA writes while scanning
+     - Allowed, they change only the staging.
+   * - CTRL, FLOOD_LIMIT or MAX_UNIT_CANDIDATES written while scanning
+     - Allowed. A FLOOD_LIMIT write applies from the next count update.
+   * - STATUS write of 1 to a flag that is set in the same cycle
+     - The flag stays set.
+   * - MAX_UNIT_CANDIDATES write and a count update in the same cycle
+     - The write wins. Updates resume with the next beat.
+   * - Table write while a unit is open
+     - Allowed, the unit stays open. The next beat's windows are filtered on
+       its own lanes only. A table write can add candidates but never removes
+       one.
+   * - Fragment write while a unit is open
+     - Allowed, later candidates use the new row.
+   * - Beat with ``in_sop`` while a unit is open
+     - Closes the open unit and opens the new one. The new unit's windows take
+       no byte from the old unit.
+   * - Beat with no unit open and no ``in_sop``
+     - Accepted and dropped. It gives no candidate or record, is not counted
+       and sets PROTOCOL_ERROR.
+   * - Bank 0 and bank 1 members hit for the same candidate and k
+     - Both records are kept, bank 0 first. The hit port gives one record a
+       cycle.
+   * - CTRL.ENABLE cleared while beats are inside
+     - ``in_ready`` falls, the beats inside finish, the open unit stays open.
+   * - Register access while ``rst_core_n`` is asserted
+     - No ``reg_ack`` while the core is in reset. The access is carried out
+       after the core reset releases. A write is applied after the reset, and
+       a read returns the value after reset.
+   * - Register access while ``rst_reg_n`` is asserted
+     - The port ignores ``reg_req`` and keeps ``reg_ack`` low. An access
+       that the core had already taken is completed there without an
+       acknowledge. You repeat any access that was not acknowledged, which
+       is harmless because no register has a read side effect.
+
+
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through a synchronizer
+of its own clock, two edges after the pin rises. After a reset releases, the
+first access you offer in the next cycle (a beat or a register request) is
+taken normally. A beat waits for ``in_ready``, which after ``rst_core_n``
+stays low until you set CTRL.ENABLE again.
+
+``rst_core_n`` alone empties every queue and pipeline, withdraws
+``hit_valid``, closes the open unit, and returns CTRL, STATUS, FLOOD_LIMIT,
+the counters and FLOOD_CONTEXT to their reset values. After it, STATUS reads
+0x1 and CTRL.ENABLE is 0, and you must set ENABLE again. Table and fragment
+contents and the ROW_DATA staging are kept.
+
+``rst_reg_n`` alone returns the register port to idle with ``reg_ack`` low.
+The core is not reset, and scanning continues. The port starts no new request
+until the core has dropped the acknowledge of the access it was holding.
+
+``scan_mode`` must be 0 in functional use. When it is 1, each reset pin acts
+directly on its domain.

@@ -1,0 +1,632 @@
+Amrum-SPF specification
+=======================
+
+Amrum-SPF is the signature prefilter engine of the network security gateway
+processor. It scans reassembled payload at eight bytes per cycle on a 1.1 GHz
+core clock (70.4 Gb/s), flags every (window, group) pair whose bytes pass a
+lossy table lookup, checks all 16 sub-patterns of each flagged group exactly
+against the window, and returns one 64-bit record for each exact hit. The chip
+carries sixteen engines, and the driver shards the signature set across them.
+Each engine holds up to 512 eight-byte sub-patterns in 32 groups of 16.
+
+The two-stage scheme (a lossy prefilter, then an exact check of what it
+passes) follows H. Nakahara, T. Sasao, M. Matsuura and Y. Kawamura, "A Virus
+Scanning Engine Using a Parallel Finite-Input Memory Machine and MPUs",
+section 3.1 (Two-stage Matching), and C.-C. Wu, S.-H. Wen, N.-F. Huang and
+C.-N. Kao, "A Pattern Matching Coprocessor for Deep and Large Signature Set in
+Network Security System", IEEE Globecom 2005, section II (Related Work).
+
+The block is built in ASAP7 with ten fakeram macros and closed at the slow
+corner (SS, 0.63 V, 100 C), with hold also checked at the fast corner. It is
+then re-closed by ECO on the updated kit. What you see at the ports and
+registers, including the exact stream rules and record order, is in the
+Amrum-SPF interface document. This document describes how the block does it.
+
+
+Function
+--------
+
+Each beat carries eight byte lanes. Every present lane ends a window of the
+eight bytes up to and including it. Each of the eight lanes looks up its byte
+in its own copy of the prefilter table. A table row holds, for each window
+position p, a match vector with one bit per group, set when that byte value at
+position p passes for some member of the group. A window and group form a
+candidate when every present position passes. Absent positions (before the
+start of the unit, or on lanes without a byte) pass, and short sub-patterns
+are therefore found at the start of a unit.
+
+For every candidate, two verify engines read the group's 16 fragment rows,
+eight from each bank, one row pair per cycle, and compare prefix and mask with
+the window bytes. Each exact hit produces a record with the unit's context,
+the sub-pattern index and the offset of the window's last byte.
+
+Only the input applies backpressure. The table pipeline has a fixed latency
+and never stalls. Beats that hold candidates wait in the candidate queue for
+the verify engines, and the verify engines issue a row pair only when the hit
+queue has room for its results.
+
+
+Pipeline
+--------
+
+Cycle 0 is the ``clk_core`` edge that accepts a beat, and cycle n is the n-th
+edge after it. The register in row n is loaded at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 56 34
+
+   * - Cycle
+     - Stage
+     - Module
+   * - 0
+     - Input register at the west pins (data, byte enables, sop, eop,
+       context) and the unit state
+     - ``spf_stream_in``
+   * - 1
+     - Lane address register and chip enable beside each table macro, muxed
+       with the row command address
+     - ``spf_table_lane`` (x8)
+   * - 2
+     - Table read inside the macro (218 ps access, estimate)
+     - ``spf_table_ram``
+   * - 3
+     - Capture register fed straight from ``rd_out``, with no logic between
+     - ``spf_table_lane``
+   * - 4
+     - Partial AND of each window within each half of the row (lanes 0 to 3,
+       lanes 4 to 7) and with the previous beat's carry
+     - ``spf_window_and``
+   * - 5
+     - Candidate register, 8 x ``GROUPS`` bits
+     - ``spf_window_and``
+   * - 6
+     - Candidate queue write for a beat with any candidate, together with
+       the previous beat's lanes 1 to 7 and the beat's number in its unit.
+       Credit return for a beat without one. Per-beat candidate count.
+     - ``spf_cand_queue``
+
+The input beat reaches the registered candidate vector in five cycles. The
+beat's bytes, present lanes, sop, eop and context follow the table pipeline in
+a delay line. The offset of a window's last byte is the beat's number in its
+unit times eight plus the window number.
+
+Window j of beat t is the AND of lanes 0 to j of beat t and lanes j+1 to 7 of
+beat t-1. The beat t-1 part is held in a carry register per window and group.
+The carry is set to all ones by a beat with ``in_sop`` and by a table write.
+
+After the candidate queue, the extractor walks the head entry's candidates in
+record order and hands one candidate (window, group, window bytes, present
+positions, context, offset) to both verify engines every eight cycles. It
+offers the next candidate in the cycle in which the engines take the last row
+pair of the previous one. Candidates thus run back to back across queue
+entries.
+
+Each engine issues rows g*8 to g*8+7 of its bank, one a cycle, with the
+fragment address register, the macro read, a capture register and a compare
+stage. Its results enter the hit queue, which takes two records and gives one
+a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Latency
+     - Cycles of ``clk_core``
+   * - Beat accepted to candidate register
+     - 5
+   * - Beat accepted to candidate queue write
+     - 6
+   * - Beat accepted to its candidate count in ``spf_regs``
+     - 9
+   * - Beat accepted to UNIT_CANDIDATES and LAST_UNIT_CANDIDATES updated
+     - 10
+   * - Beat accepted to MAX_UNIT_CANDIDATES, FLOOD and FLOOD_CONTEXT updated
+     - 11
+   * - Queue write to candidate offered to the engines, extractor idle
+     - 3
+   * - Candidate taken to its first row pair issued
+     - 1
+   * - Row pair issued to compare result
+     - 4
+   * - Compare result to ``hit_valid``, hit queue empty
+     - 2
+   * - Beat accepted to its first record on ``hit_data``, block idle
+     - 16
+
+
+Units
+-----
+
+Each unit is one module in one file. Instance names are those in the top
+module ``amrum_spf``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Module
+     - Instance
+     - Function
+   * - ``spf_stream_in``
+     - ``u_stream_in``
+     - Input register, unit state, offsets, present masks, protocol error
+   * - ``spf_table_lane``
+     - ``u_lane[0..7].u_ctrl``
+     - Lane address register, capture register, row staging with the
+       permutation to macro bits, row command decode for its lane
+   * - ``spf_table_ram``
+     - ``u_lane[0..7].u_ram``
+     - Wrapper of ``fakeram7_256x256`` (``u_macro``), or of
+       ``fakeram_256x128`` when ``GROUPS`` is 16
+   * - ``spf_window_and``
+     - ``u_window_and``
+     - Window AND network, carry registers, candidate register
+   * - ``spf_cand_queue``
+     - ``u_cand_queue``
+     - Candidate queue, input credits, per-beat candidate counts
+   * - ``spf_extractor``
+     - ``u_extractor``
+     - Walks each queue entry's candidates in record order
+   * - ``spf_verify``
+     - ``u_verify[0..1].u_engine``
+     - Verify engine of one fragment bank, fragment row staging and capture
+   * - ``spf_frag_ram``
+     - ``u_verify[0..1].u_ram``
+     - Wrapper of ``fakeram_256x128`` (``u_macro``)
+   * - ``spf_hit_queue``
+     - ``u_hit_queue``
+     - Hit queue, issue permission, registered hit output
+   * - ``spf_regs``
+     - ``u_regs``
+     - Core side of the register port, registers, counters, row commands
+   * - ``spf_reg_port``
+     - ``u_reg_port``
+     - ``clk_reg`` side of the register port handshake
+   * - ``spf_sync``
+     - inside ``spf_reg_port`` and ``spf_regs``
+     - Two-flop synchronizer
+   * - ``spf_reset_sync``
+     - ``u_core_reset_sync``, ``u_reg_reset_sync``
+     - Reset synchronizer with asynchronous assertion
+   * - ``spf_clock_gate``
+     - ``u_gate``, ``u_*_gate`` in each unit
+     - Wrapper of ``ICGx1_ASAP7_75t_R``
+
+
+Memories
+--------
+
+=========================  ==================  =============  =====  ===========================
+Instance                   Macro               Size (um)      Count  Content
+=========================  ==================  =============  =====  ===========================
+``u_lane[0..7].u_ram``     fakeram7_256x256    33.25 x 84.0   8      one table copy per lane
+``u_verify[0..1].u_ram``   fakeram_256x128     16.72 x 84.0   2      fragment bank 0 and 1
+=========================  ==================  =============  =====  ===========================
+
+At ``GROUPS`` = 16 the table macros are fakeram_256x128. Every macro has its
+pins on the left edge on M4, with ``rd_out`` in the lower 37 um, ``wd_in``
+above it and address, controls and clock at the top. The Liberty views of the
+macros are typical only (218 ps access, 50 ps setup and hold). Every figure
+that depends on macro timing is therefore an estimate and carries a 10%
+derate. A macro's chip enable is high only for a valid beat, a verify row or a
+row command.
+
+Table rows
+~~~~~~~~~~
+
+The driver sees a table row as eight words (ROW_DATA word p), where word p is
+the match vector of window position p and bit g is group g. Inside a lane the
+row is stored in group-major order. The eight position bits of one group sit
+on neighbouring macro pins, which keeps the window network of one group local.
+
+===================  ===========================================
+ROW_DATA             Macro bit
+===================  ===========================================
+word p, bit g        g*8 + p  (g < ``GROUPS``, p = 0 to 7)
+===================  ===========================================
+
+The permutation is wiring between the staging in ``spf_table_lane`` and the
+macro's ``wd_in``, and the same on the read side. All eight lanes hold the
+same table and are always written together.
+
+Fragment rows
+~~~~~~~~~~~~~
+
+Row g*8 + k of bank b holds member b*8 + k of group g. ROW_DATA words 0 to 3
+map to row bits 127..0, with word 0 holding bits 31..0, and the macro stores
+the row bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 46
+
+   * - Row bits
+     - ROW_DATA
+     - Field
+     - Meaning
+   * - 63:0
+     - words 0 and 1
+     - prefix
+     - Byte i at bits 8i+7..8i, for window position i
+   * - 71:64
+     - word 2 [7:0]
+     - byte mask
+     - Bit i set when position i is compared
+   * - 87:72
+     - word 2 [23:8]
+     - sub-pattern index
+     - Returned in the record
+   * - 88
+     - word 2 [24]
+     - valid
+     - The row takes part
+   * - 127:89
+     - rest
+     - 0
+     - Write 0
+
+A sub-pattern shorter than eight bytes is normally written right-aligned, with
+its last byte at position 7 and the mask clearing the positions in front of
+it. Its record then gives the offset of its last byte.
+
+
+Registers
+---------
+
+The register port loads tables and fragments, enables the stream and reports
+the candidate counts. The register map, the row command format and the
+counting rules are given in the Amrum-SPF interface document, section Register
+port. The port holds the request in ``clk_reg`` registers and crosses into
+``clk_core`` by a four-phase handshake. ``spf_regs`` carries out the access in
+``clk_core`` and holds the read data while the handshake is open.
+
+``spf_regs`` sees the request two core edges after it arrives. An access then
+takes three core cycles, because the read word bus runs out to every macro
+channel and back and is given two cycles to settle. A ROW_CMD write takes ten,
+which covers the row operation, the capture in every channel and two cycles of
+staging hold after the write strobe. The acknowledge returns through two
+``clk_reg`` flops, and ``reg_ack`` follows one edge later.
+
+=========================================  =================================
+Register access                            ``clk_reg`` cycles
+=========================================  =================================
+``reg_req`` raised to ``reg_ack``          4 or 5
+Same, for a ROW_CMD write                  6
+Back-to-back accesses, start to start      6 or 7
+=========================================  =================================
+
+Cycles are counted from the ``clk_reg`` edge after which ``reg_req`` rises to
+the edge that raises ``reg_ack``, and from one start of the handshake to the
+next. The spread of one cycle comes from the phase of the two clocks. The port
+starts the next request only after the core's acknowledge has fallen, which
+sets the back-to-back rate.
+
+The row staging (ROW_DATA) is held beside every macro, in each lane and in
+each bank, and loaded over a 32-bit word bus to avoid a 256-bit bus across the
+die. A write command writes all copies from their own staging in the same
+cycle. A read leaves the row in the capture registers of the lane or bank that
+was read, and ``spf_regs`` reads it back over the same word bus.
+
+
+Resets and modes
+----------------
+
+Each reset pin drives a ``spf_reset_sync``, whose two flip-flops have
+asynchronous clear and are kept off the scan chains. Its output asserts as
+soon as the pin falls and releases two edges of its own clock after the pin
+rises. ``in_ready`` and ``hit_valid`` are ANDed with the core synchronizer
+output and ``reg_ack`` with the register-clock one, so no handshake completes
+while its reset is asserted, even in the edges before the synchronous resets
+take effect.
+
+Only control state (valid bits, pointers, counters, configuration) is reset,
+synchronously, from the synchronizer output. Datapath registers have no reset.
+The core's reset state reaches ``spf_reg_port`` through a ``spf_sync``. The
+port gives no ``reg_ack`` while the core is in reset and carries out the held
+access after the core's reset releases. After ``rst_reg_n``, the port starts
+no request until the core's acknowledge of the access it held has fallen. A
+stale acknowledge can thus never answer a new request.
+
+The block has two modes.
+
+===============  ==========================================================
+Mode             Settings
+===============  ==========================================================
+``func``         ``scan_en`` = 0 and ``scan_mode`` = 0 by case analysis
+``scan_shift``   ``scan_en`` = 1 and ``scan_mode`` = 1 by case analysis, both
+                 clocks at the scan shift period
+===============  ==========================================================
+
+``scan_mode`` bypasses both reset synchronizers, and the reset pins then
+control their domains directly. Clock gates take ``scan_en`` as their test
+enable.
+
+
+Scan
+----
+
+The design is full scan. Every flip-flop except the four in the reset
+synchronizers is a scan flop without asynchronous reset, because ASAP7 has no
+scan flop with one. There are eight chains. Chains 0 to 6 hold the
+``clk_core`` flops and are balanced in length. Chain 7 holds the ``clk_reg``
+flops of ``spf_reg_port`` and its synchronizers. The chains are stitched after
+placement in placement order. In the RTL ``scan_in`` is unused and
+``scan_out`` is tied to 0. The macros are not on the chains. The scan pins are
+on the south edge.
+
+
+Clocking
+--------
+
+``clk_core`` enters at the centre of the south edge and ``clk_reg`` beside the
+register port pins. The two clocks are asynchronous, and every path between
+them is one of the crossings below.
+
+============================  ========================  ====================
+Item                          Limit                     First closure target
+============================  ========================  ====================
+``clk_core`` insertion delay  at most 350 ps            at most 340 ps
+``clk_core`` skew             at most 80 ps             at most 80 ps
+Setup slack at SS             0                         at least 15 ps
+============================  ========================  ====================
+
+Insertion and skew include the macro clock pins, which sit at the top of each
+macro's pin edge, along the north edge of the die. The farthest sinks are
+therefore the clock pins of lanes 0 and 7, about 300 um (Manhattan) from the
+clock pin. The first closure keeps 10 ps of insertion delay and 15 ps of setup
+slack in hand for the kit update, which raises wire capacitance by 10% on M1
+to M4 and 6% on M5 to M7. The limits themselves stay the specification's.
+
+Every datapath register group that loads only on a beat, a candidate, a row or
+a register write has its own clock gate (``spf_clock_gate``). This covers the
+input register and its delay line, the capture registers, the window network,
+the queue entries, the extractor, the verify engines and the row staging.
+
+A buffer at the south pin drives a trunk straight north to a second buffer at
+the centre of the core registers, from which the tree spreads to the logic
+band and the table row. The macro clock pins are joined to leaf nets of the
+register tree, because a tree of their own would run early against the capture
+flops. Useful skew is not used, since it cannot rescue the macro-to-flop paths
+within the insertion limit.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Paths
+     - Exception and reason
+   * - Between ``clk_reg`` and ``clk_core`` in both directions, and from the
+       reset pins
+     - ``set_max_delay`` of 0.909 ns and no hold check, derived under
+       Crossings below. Every such path ends at a synchronizer or at a
+       register that samples it only when it is stable.
+   * - Row staging to ``wd_in`` of every macro
+     - Two-cycle multicycle. The staging changes only between row commands,
+       and a testbench assertion checks that it never changes within two
+       cycles of a write strobe. This avoids about 2,500 hold buffers per
+       channel.
+   * - ``scan_in`` and ``scan_out`` in ``func``
+     - False path. With ``scan_en`` at 0 no flop selects its scan input, so
+       these ports carry no functional path.
+
+The fakeram cells take a derate of 10% instead of the 5% of other cells and
+nets, because their Liberty view is typical only.
+
+
+Floorplan
+---------
+
+The outline is a rectangle with a 2:1 aspect ratio, long side horizontal, at
+52% utilization (standard cells and macros over the core area). The data flow
+runs west to east.
+
+* The eight table macros form one row along the north edge, in lane order
+  from west to east. They stand in facing pairs (0 and 1, 2 and 3, 4 and 5,
+  6 and 7). Even lanes are mirrored with their pins facing east, odd lanes keep
+  their pins facing west, and each pair faces a channel of about 12 um. The
+  channel holds both lanes' capture registers beside ``rd_out``, the row
+  staging beside ``wd_in`` and the address registers at the top. The backs of
+  neighbouring pairs stand 1.08 um apart.
+* The two fragment banks face each other across the verify channel in the
+  south-east corner, beside the hit pins.
+* Below the row, the logic band runs with the data. The input stage is
+  placed in the west, the window network outputs and the candidate queue in
+  the centre, the extractor east of the centre, the verify engines and the hit
+  queue at the east edge, and the registers and the port beside the south
+  pins.
+
+==============================  ===================================
+Pins                            Edge
+==============================  ===================================
+``in_*``                        west
+``hit_*``                       east
+``reg_*``, ``scan_*``           south
+``clk_core``, ``rst_core_n``    south, centre
+``clk_reg``, ``rst_reg_n``      south, beside the ``reg_*`` pins
+==============================  ===================================
+
+Signals route on M1 to M7. M8 and M9 carry power.
+
+
+Power grid
+----------
+
+Static IR drop must stay within 2% of the supply on each rail, with 9 mW per
+table macro and 5 mW per fragment bank. The drop is judged at the slow corner,
+whose 0.63 V supply draws the most current for a given power, so the limit is
+12.6 mV. The feed points are taken as ideal, so the 2% covers the block's own
+grid, and the drop in the bumps and the package belongs to the chip.
+
+===========  ============================================  ==========  ================
+Layer        Use                                           Width (um)  Pitch per net
+===========  ============================================  ==========  ================
+M1, M2       rails along the cell rows                     0.018       0.54 um
+M5           straps, also landing on the macros' M4 pins   0.12        5.4 um
+M8, M9       mesh over the whole core and the macros       1.6         10 um
+===========  ============================================  ==========  ================
+
+The table row draws about 76 mW (72 mW in the macros, the rest in the
+channels) in about 27,000 um2, or 2.8 W/mm2. The grid is sized for the row and
+not for the die average. The drop is judged from feed points on the M9 straps
+under the chip's bumps. The bumps of each rail are 40 um apart, and the two
+rails are offset by 20 um in x and y. Each bump is modelled as the strap
+points under a 16 um pad, which with a 10 um strap pitch always covers two
+straps of its own net. Each rail then has one bump per 1,600 um2, and about 17
+bumps per rail feed the table row, each carrying about 7 mA (76 mW at 0.63 V).
+An early grid run on the floorplan, with the macro powers, checks the drop
+before placement. These figures rest on the specification's macro powers and
+on typical-only macro views, so they are estimates.
+
+
+Sizes and margins
+-----------------
+
+Die outline
+~~~~~~~~~~~
+
+===============================================  ===============
+Item                                             Area (um2)
+===============================================  ===============
+8 table macros, 33.25 x 84.0                     22,344
+2 fragment macros, 16.72 x 84.0                  2,809
+Standard cells (first estimate)                  8,000
+Total                                            33,153
+Core at 52% utilization                          63,756
+===============================================  ===============
+
+A 2:1 core of 63,756 um2 is 357 x 179 um. The floorplan script sizes the core
+from the synthesized netlist, counting every flop at the size of its scan
+twin, and the outline is fixed at RTL freeze. The table row is four pairs of 2
+x 33.25 um with a 12 um channel, plus three 1.08 um gaps between the backs of
+the pairs, or 317 um, and it is centred on the north edge with about 20 um to
+spare on each side. The row is 84 um tall and leaves a logic band of about 95
+um below it. The fragment banks (84 um tall, 45.4 um wide with their channel)
+stand in the south-east corner of that band, 16 um from the east edge.
+
+The core is at least 172 um tall, so that the banks fit under the table row
+with a 4 um gap. At 2:1 and 52% that floor is reached when the cells fall
+below about 5,600 um2, and the utilization would then drop below 52%.
+
+Candidate queue
+~~~~~~~~~~~~~~~
+
+A beat takes a credit when it is accepted at edge 0. A beat without candidates
+returns its credit at edge 6, when it would have been written. Because
+``in_ready`` is a register, that credit is first used by a beat accepted at
+edge 7. A credit therefore serves one beat every seven cycles (six beats
+between acceptance and queue write, and one for the ``in_ready`` register),
+and seven credits keep the input at full rate when no beat holds a candidate.
+A beat that holds candidates keeps its entry until the extractor takes it and
+returns the credit one cycle later. At the full-rate condition one entry is
+being walked and one more may wait, because beats with candidates do not
+arrive in step with the eight-cycle extraction slots. The queue therefore has
+7 + 2 = 9 entries.
+
+Beats without candidates take no entry. They keep passing at full rate while
+the engines work on a long entry, as long as no more than two further beats
+with candidates arrive in the meantime.
+
+Hit queue and issue credit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An engine issues a row pair only when the hit queue has room for that pair and
+for every pair already in flight, two entries per pair. A pair is in flight
+for the four cycles from issue to compare result, and the issue credit is a
+register, so an issuing pair may find four pairs in flight. That takes 2 x (1
++ 4) = 10 entries. A candidate whose 16 rows all hit writes two records a
+cycle while the port drains one, and it leaves up to nine records stored once
+its last result arrives. The hit queue therefore has 10 + 9 = 19 entries, and
+the output register holds one more record.
+
+With ``hit_ready`` low, the engines stop with room already kept for every pair
+in flight, and the queue cannot overflow. With ``hit_ready`` high, a candidate
+whose 16 rows all hit runs without a stall from an empty queue. A cycle count
+of the credit rule shows that 14 entries would just do, so 19 leaves five
+entries for records of earlier candidates.
+
+Crossings
+~~~~~~~~~
+
+Every path between ``clk_reg`` and ``clk_core`` is bounded by
+``set_max_delay`` of 0.909 ns (one core period), and hold is not checked on
+it. The held address and data are launched with the request. The core first
+uses them in the cycle after the request leaves its two-flop synchronizer, at
+least one core period after the first synchronizer flop has sampled the
+request. A delay of at most one core period therefore lets them settle before
+they are used. In the other direction the read data are loaded into
+``clk_core`` registers on the edge that raises the acknowledge, and
+``spf_reg_port`` captures them two ``clk_reg`` edges (10 ns) after it first
+samples the acknowledge. Here 0.909 ns leaves a wide margin. The same bound
+applies to the core reset state into ``clk_reg`` and to the reset pins into
+their synchronizers. Each crossing is a single bit through ``spf_sync``, or a
+bus that is qualified by one.
+
+Table read
+~~~~~~~~~~
+
+The table read is the path that fixes the channel layout. It runs from the
+macro clock through the access to the capture flop, with no logic between.
+
+=====================================  ===============
+Item                                   ps
+=====================================  ===============
+Clock period                           909
+Setup uncertainty                      -27
+Macro access, derated (estimate)       -240
+Left for skew, wire and flop setup     642
+=====================================  ===============
+
+The capture flops are placed beside ``rd_out`` in the channel. The wire is a
+few um long, and the margin covers the 80 ps skew limit with room. The paths
+that need a full stage each are the lane address run from the west input
+register to lane 7 (about 400 um), the window network across the row and the
+candidate queue. The window network's partial ANDs stay in their own half of
+the row to keep its stage within one cycle.
+
+False candidates at a unit start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because absent positions pass, a window with fewer than eight present bytes is
+filtered only on the positions it has. In the first beat of a unit with all
+lanes present, window j has j+1 present positions. Assume random payload
+(every byte value equally likely) and a table in which each bit T[r][p][g] is
+set independently with probability d. A window with m present positions is
+then a candidate for group g with probability d^m. The expected number of
+false candidates in the first beat is
+
+.. math::
+
+   E = G \sum_{m=1}^{8} d^m \approx G \frac{d}{1-d}
+
+for G groups. A group of 16 members with full eight-byte masks and random
+bytes sets at most 16 of the 256 rows at each position, which makes d about
+1/16 (0.061 with repeated bytes counted once). With G = 32 this gives E = 2.1
+false candidates per unit start, against 8 G d^8, or about 6 x 10^-8, for a
+beat in the middle of a unit. Short members raise d at their masked-out
+positions (d = 1 there), and real payload and signatures are not random. The
+figure of 2.1 holds for the random case only.
+
+Each false candidate costs the verify engines eight cycles, and a unit start
+therefore costs about 17 engine cycles. The beat after a table write costs the
+same. A beat with missing lanes in the middle of a unit costs part of it,
+because its windows have fewer present positions.
+
+Throughput condition
+~~~~~~~~~~~~~~~~~~~~
+
+The input accepts one beat every cycle while both of these hold on average:
+
+* candidates arrive at most once every eight cycles, because each takes both
+  engines for eight cycles, and
+* records leave at most once a cycle with ``hit_ready`` high, because the hit
+  port gives one record a cycle.
+
+Short-term excess is absorbed by the candidate queue (two entries beyond the
+credit loop) and the hit queue. For a unit of N full beats with c true
+candidates, the first condition reads 8 (2.1 + c) <= N in the random case.
+Units shorter than about 17 beats (136 bytes) thus use up the candidate rate
+on their start alone.
