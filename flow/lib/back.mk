@@ -1,0 +1,40 @@
+# Amrum-SPF clock tree, routing and final views
+
+.PHONY: cts groute route finish clock-report
+
+cts: $(BUILD_DIR)/5_cts.odb
+groute: $(BUILD_DIR)/6_groute.odb
+route: $(BUILD_DIR)/7_route.odb
+finish: $(BUILD_DIR)/final.gds
+
+# Stage inputs, judged by content
+CTS_INPUTS    := $(BUILD_DIR)/4_place.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
+GROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/groute.tcl
+ROUTE_INPUTS  := $(BUILD_DIR)/6_groute.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/route.tcl
+FINISH_INPUTS := $(BUILD_DIR)/7_route.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/finish.tcl flow/lib/stream_gds.py flow/lib/layout_png.py
+
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log | $(PROGRESS)
+
+$(BUILD_DIR)/6_groute.odb: $(STAMPS)/groute.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/lib/groute.tcl 2>&1 | tee $(LOGS)/6_groute.log | $(PROGRESS)
+
+$(BUILD_DIR)/7_route.odb: $(STAMPS)/route.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(LOGS)/7_route.log | $(PROGRESS)
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/finish.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(LOGS)/final.log | $(PROGRESS)
+
+# Measure the core clock at each corner, one session a corner
+# CLOCK_DATABASE picks another database, for example the tree's own.
+CLOCK_DATABASE ?= $(BUILD_DIR)/7_route.odb
+clock-report: $(CLOCK_DATABASE)
+	@mkdir -p $(BUILD_DIR)/reports
+	@status=0; for corner in SS TT FF; do \
+	    DATABASE=$(CLOCK_DATABASE) CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	        | tee $(BUILD_DIR)/reports/clock_$$corner.rpt | grep '^clock_report' || status=1; \
+	done; exit $$status

@@ -1,0 +1,50 @@
+# Clock tree
+
+set stage_input $::env(BUILD_DIR)/4_place.odb
+source flow/lib/load.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+foreach sdc $sdc_func { read_constraints $sdc }
+set_dont_use $dont_use_cells
+
+# Estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um, but the tree is routed on M5 to M7 (M5 has 19).
+set_wire_rc -clock -layer M5
+
+# Build the trees
+source flow/$design/clock.tcl
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+detailed_placement
+
+# Time the ports from the built tree
+# The constraints place each port budget at the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+foreach sdc $sdc_func { read_constraints $sdc }
+estimate_parasitics -placement
+report_stage 5_cts_tree
+
+# Repair setup, then hold at both corners
+# Setup keeps a 15 ps guard band at SS for the kit update, and hold keeps 10 ps for flat timing at the top.
+repair_timing -setup -setup_margin 15 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+
+# Route the trunk and the upper tree at double width and spacing
+# Leaf nets keep the default rule, because they drop to register pins among the cells on M1.
+create_ndr -name clock_double -spacing {*2} -width {*2}
+foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} continue
+    set leaf 0
+    foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && ([$master isSequential] || [$master isBlock])} { set leaf 1 }
+    }
+    if {!$leaf} { assign_ndr -ndr clock_double -net [$net getName] }
+}
+
+global_connect
+estimate_parasitics -placement
+write_db $build_dir/5_cts.odb
+report_stage 5_cts

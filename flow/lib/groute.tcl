@@ -1,0 +1,27 @@
+# Global routing
+
+set stage_input $::env(BUILD_DIR)/5_cts.odb
+source flow/lib/load.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+set ::clock_tree_built 1
+foreach sdc $sdc_func { read_constraints $sdc }
+set_dont_use $dont_use_cells
+
+# Set the routing layers
+# Signals take M2 and up, since M1 only reaches the cell pins. The clock nets' rule doubles their width and spacing on M5 to M7.
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
+set_global_routing_layer_adjustment M2-[lindex $signal_layers 1] 0.25
+
+# Route globally
+# The router fails on any overflow left after its congestion iterations.
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_groute_congestion.rpt -verbose
+
+# Check antennas
+# ASAP7 has no antenna rules and no diode cell, so the check stands in for a repair.
+check_antennas -report_file $report_dir/6_antennas.rpt
+
+# Time on global-route parasitics
+estimate_parasitics -global_routing
+write_db $build_dir/6_groute.odb
+report_stage 6_groute

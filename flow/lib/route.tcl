@@ -1,0 +1,26 @@
+# Detailed routing
+
+set stage_input $::env(BUILD_DIR)/6_groute.odb
+source flow/lib/load.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+set ::clock_tree_built 1
+foreach sdc $sdc_func { read_constraints $sdc }
+
+# Route in detail along the global guides
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
+detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+
+# Fill the rows
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+set fill_tag [lindex $vt_tags 0]
+filler_placement [list FILLER_ASAP7_75t_$fill_tag FILLERxp5_ASAP7_75t_$fill_tag]
+global_connect
+check_placement -verbose
+
+write_db $build_dir/7_route.odb
+if {$violations} {
+    error "detailed route left $violations violations, listed in $report_dir/7_route_drc.rpt"
+}

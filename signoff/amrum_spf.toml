@@ -1,0 +1,74 @@
+# Amrum-SPF block sign-off
+
+include = "signoff/amrum_spf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/amrum_spf/1_synth.v"
+odb = "build/amrum_spf/6_final.odb"
+gds = "build/amrum_spf/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/amrum_spf.func.sdc", "constraints/amrum_spf.crossings.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/amrum_spf.scan_shift.sdc", "constraints/amrum_spf.crossings.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and the chains are stitched in layout; the RTL leaves scan_in unread and ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin clears its own two-flop synchronizer at once and is released through it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["scan_shift"]
+reason = "scan_mode bypasses both reset synchronizers, and the reset pins are held static by the tester while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "register port request, held until acknowledged, into clk_core through u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "core acknowledge of the four-phase handshake into clk_reg through u_reg_port.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage"]
+reason = "core reset state into clk_reg through u_reg_port.u_core_reset_sync, so that no reg_ack is given while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "access held in clk_reg registers from the start of a request until its acknowledge, and taken by clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data held in clk_core registers while the handshake is open, and taken into reg_rdata only after the synchronized acknowledge"
