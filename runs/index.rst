@@ -1,0 +1,31 @@
+Runs of amrum_spf
+=================
+
+Each row is one run of the flow on the full design at GROUPS = 32 and the
+909 ps core clock. Slacks are at SS (0.63 V, 100 C) with 5% OCV and the 27 ps
+setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
+placement estimates. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 9544dc3
+     - detailed placement
+     - -111.9
+     - -2,891.4
+     - -16.9 (ideal clock)
+     - \-
+     - \-
+     - 7,606
+     - :doc:`r01_first_placement`
