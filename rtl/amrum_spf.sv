@@ -28,7 +28,9 @@ module amrum_spf #(
 
   input  logic        scan_en,
   input  logic        scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
 
@@ -50,8 +52,28 @@ module amrum_spf #(
     .rst_n     (reg_rst_n)
   );
 
+  // Give the stream and hit ports their own core reset synchronizers
+  // Each copy sits beside its pins instead of at the root of the core reset tree. A copy may release one edge apart from u_core_reset_sync, which is harmless because in_ready_q and hit_valid_q stay low for many cycles after release.
+  logic in_rst_n;
+  logic hit_rst_n;
+
+  spf_reset_sync u_in_reset_sync (
+    .clk       (clk_core),
+    .rst_pin_n (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n     (in_rst_n)
+  );
+
+  spf_reset_sync u_hit_reset_sync (
+    .clk       (clk_core),
+    .rst_pin_n (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n     (hit_rst_n)
+  );
+
   // Stream input
   logic        in_ready_q;
+  logic        in_ready_core;
   logic        beat_take;
   logic        protocol_error;
   logic [7:0]  lane_read;
@@ -64,14 +86,17 @@ module amrum_spf #(
   logic [11:0] capture_ctx;
   logic        stream_busy;
 
-  assign in_ready = in_ready_q & core_rst_n;
+  // Gate in_ready for the pin and for the stream stage apart
+  // The stream stage takes its own gate on the core reset, so the pin is driven by nothing else.
+  assign in_ready = in_ready_q & in_rst_n;
+  assign in_ready_core = in_ready_q & core_rst_n;
 
   spf_stream_in u_stream_in (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
-    .in_ready       (in_ready),
+    .in_ready       (in_ready_core),
     .in_data        (in_data),
     .in_be          (in_be),
     .in_sop         (in_sop),
@@ -98,7 +123,7 @@ module amrum_spf #(
   logic          staging_write;
   logic [2:0]    staging_index;
   logic [31:0]   staging_data;
-  logic [2:0]    read_index;
+  logic [29:0]   read_index;
   logic          table_write;
   logic [255:0]  lane_staging_word;
   logic [255:0]  lane_result_word;
@@ -132,7 +157,7 @@ module amrum_spf #(
       .staging_write (staging_write),
       .staging_index (staging_index),
       .staging_data  (staging_data),
-      .read_index    (read_index),
+      .read_index    (read_index[lane*3 +: 3]),
       .staging_word  (lane_staging_word[lane*32 +: 32]),
       .result_word   (lane_result_word[lane*32 +: 32]),
       .busy          (lane_busy[lane]),
@@ -327,7 +352,7 @@ module amrum_spf #(
       .staging_write (staging_write),
       .staging_index (staging_index),
       .staging_data  (staging_data),
-      .read_index    (read_index),
+      .read_index    (read_index[(8 + bank)*3 +: 3]),
       .staging_word  (bank_staging_word[bank*32 +: 32]),
       .result_word   (bank_result_word[bank*32 +: 32]),
       .busy          (verify_busy[bank]),
@@ -360,7 +385,7 @@ module amrum_spf #(
   logic hit_valid_q;
   logic hit_busy;
 
-  assign hit_valid = hit_valid_q & core_rst_n;
+  assign hit_valid = hit_valid_q & hit_rst_n;
 
   spf_hit_queue u_hit_queue (
     .clk          (clk_core),
@@ -382,7 +407,7 @@ module amrum_spf #(
   // Idle when no beat, command, candidate or record is inside
   logic idle;
 
-  assign idle = ~(stream_busy | window_busy | queue_busy | extractor_busy | (|lane_busy) | (|verify_busy) | hit_busy | hit_valid_q);
+  assign idle = ~(stream_busy | window_busy | queue_busy | extractor_busy | (|lane_busy) | (|verify_busy) | hit_busy);
 
   // Core registers
   logic        request;

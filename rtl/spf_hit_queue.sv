@@ -4,7 +4,7 @@ module spf_hit_queue (
   input         clk,
   input         rst_n,
   input         pair_issue,
-  output logic  issue_ok,
+  output        issue_ok,
   input         result_valid,
   input         bank0_hit,
   input  [63:0] bank0_record,
@@ -22,17 +22,33 @@ module spf_hit_queue (
 
   logic [63:0]      entry [DEPTH];
   logic [DEPTH-1:0] write_slot;
-  logic [DEPTH-1:0] read_slot;
+  logic [4:0]       read_pointer;
+  logic [4:0]       read_following;
   logic [4:0]       count;
   logic [4:0]       reserved;
+  logic             offered;
   logic             write_first;
   logic             write_second;
   logic [1:0]       writes;
   logic [63:0]      first_record;
+  logic             stored;
+  logic             take_ready;
+  logic             take_waiting;
   logic             pop;
-  logic [5:0]       reserved_after;
+  logic [4:0]       count_kept;
+  logic [5:0]       reserved_base;
+  logic [4:0]       reserved_kept;
   logic             room_kept;
   logic             room_freed;
+  logic             hit_ready_last;
+  logic             read_undecided;
+  logic             read_missed;
+  logic [4:0]       read_if_ready;
+  logic [4:0]       read_if_waiting;
+  logic [4:0]       count_if_ready;
+  logic [4:0]       reserved_if_ready;
+  logic             issue_if_ready;
+  logic             issue_if_waiting;
   logic [63:0]      head;
   logic             output_clk;
   logic [63:0]      output_data;
@@ -67,38 +83,65 @@ module spf_hit_queue (
     assign entry[e] = value;
   end
 
-  // Advance the one-hot pointers
-  assign pop = count != 5'd0 && (!hit_valid || hit_ready);
-
+  // Advance the write slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= DEPTH'(1);
-      read_slot <= DEPTH'(1);
     end else begin
       if (write_second)
         write_slot <= {write_slot[DEPTH-3:0], write_slot[DEPTH-1:DEPTH-2]};
       else if (write_first)
         write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
-      if (pop)
-        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
     end
   end
 
-  // Count stored and promised entries
-  // Both credit outcomes are formed ahead of the read, so the late hit_ready only selects one.
-  assign reserved_after = {1'b0, reserved} + (pair_issue ? 6'd2 : 6'd0) - (result_valid ? 6'd2 : 6'd0) + {4'd0, writes};
-  assign room_kept = reserved_after + 6'd2 <= 6'(DEPTH);
-  assign room_freed = reserved_after + 6'd1 <= 6'(DEPTH);
+  // Follow the outcome that hit_ready chose
+  // hit_ready arrives late in the cycle, so the read state is registered as if hit_ready were high, and hit_ready_last corrects it in the next cycle. Only hit_ready_last, the offered bits and the output clock gate see hit_ready itself.
+  assign read_missed = read_undecided && !hit_ready_last;
+  assign read_pointer = hit_ready_last ? read_if_ready : read_if_waiting;
+  assign count = count_if_ready + {4'd0, read_missed};
+  assign reserved = reserved_if_ready + {4'd0, read_missed};
+  assign issue_ok = hit_ready_last ? issue_if_ready : issue_if_waiting;
 
+  // Decide the read for both values of hit_ready
+  assign stored = count_if_ready != 5'd0 || read_missed;
+  assign take_ready = stored;
+  assign take_waiting = stored && !offered;
+  assign pop = hit_ready ? take_ready : take_waiting;
+
+  // Prepare the read pointer
+  assign read_following = read_pointer == 5'(DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
+
+  // Prepare the stored and promised counts
+  assign count_kept = count + {3'd0, writes};
+
+  // Prepare the issue credit for both values of pair_issue
+  // pair_issue comes back from the verify engines late in the cycle, so it only picks between results formed without it.
+  assign reserved_base = {1'b0, reserved} - (result_valid ? 6'd2 : 6'd0) + {4'd0, writes};
+  assign room_kept = pair_issue ? reserved_base <= 6'(DEPTH - 4) : reserved_base <= 6'(DEPTH - 2);
+  assign room_freed = pair_issue ? reserved_base <= 6'(DEPTH - 3) : reserved_base <= 6'(DEPTH - 1);
+  assign reserved_kept = reserved_base[4:0] - {4'd0, take_ready};
+
+  // Register the read as if hit_ready were high
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 5'd0;
-      reserved <= 5'd0;
-      issue_ok <= 1'b1;
+      hit_ready_last <= 1'b0;
+      read_undecided <= 1'b0;
+      read_if_ready <= 5'd0;
+      read_if_waiting <= 5'd0;
+      count_if_ready <= 5'd0;
+      reserved_if_ready <= 5'd0;
+      issue_if_ready <= 1'b1;
+      issue_if_waiting <= 1'b1;
     end else begin
-      count <= count + {3'd0, writes} - {4'd0, pop};
-      reserved <= reserved_after[4:0] - {4'd0, pop};
-      issue_ok <= pop ? room_freed : room_kept;
+      hit_ready_last <= hit_ready;
+      read_undecided <= take_ready && !take_waiting;
+      read_if_ready <= take_ready ? read_following : read_pointer;
+      read_if_waiting <= take_waiting ? read_following : read_pointer;
+      count_if_ready <= count_kept - {4'd0, take_ready};
+      reserved_if_ready <= pair_issue ? reserved_kept + 5'd2 : reserved_kept;
+      issue_if_ready <= take_ready ? room_freed : room_kept;
+      issue_if_waiting <= take_waiting ? room_freed : room_kept;
     end
   end
 
@@ -106,7 +149,7 @@ module spf_hit_queue (
   always_comb begin
     head = 64'd0;
     for (int e = 0; e < DEPTH; e++) begin
-      head = head | (entry[e] & {64{read_slot[e]}});
+      head = head | (entry[e] & {64{read_pointer == 5'(e)}});
     end
   end
 
@@ -121,17 +164,20 @@ module spf_hit_queue (
     output_data <= head;
   end
 
+  // Offer the record
+  // hit_valid keeps a twin for the logic inside, so the port register drives only the reset gate in front of the pin. Each copy holds through its own output, which keeps synthesis from merging them.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       hit_valid <= 1'b0;
-    else if (pop)
-      hit_valid <= 1'b1;
-    else if (hit_ready)
-      hit_valid <= 1'b0;
+      offered <= 1'b0;
+    end else begin
+      hit_valid <= stored || (hit_valid && !hit_ready);
+      offered <= stored || (offered && !hit_ready);
+    end
   end
 
   assign hit_data = output_data;
-  assign busy = count != 5'd0 || hit_valid;
+  assign busy = stored || offered;
 
   // Check the credit
   always @(posedge clk) begin
@@ -140,6 +186,7 @@ module spf_hit_queue (
       assert (!(pop && count == 5'd0)) else $error("hit queue underflow");
       assert (!(pair_issue && !issue_ok)) else $error("row pair issued without hit queue credit");
       assert (!(result_valid && reserved < count + 5'd2)) else $error("verify result without an issued row pair");
+      assert (hit_valid == offered) else $error("hit_valid and its twin differ");
     end
   end
 

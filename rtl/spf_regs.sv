@@ -26,7 +26,7 @@ module spf_regs #(
   output logic         staging_write,
   output       [2:0]   staging_index,
   output       [31:0]  staging_data,
-  output       [2:0]   read_index,
+  output       [10*3-1:0] read_index,
   // ROW_DATA reads back lane 0 and bank 0, which hold every staging word between them
   /* verilator lint_off UNUSEDSIGNAL */
   input        [8*32-1:0] lane_staging_word,
@@ -52,20 +52,29 @@ module spf_regs #(
   logic [3:0]  step;
   logic        withdrawn;
   logic        finish;
+  logic        take_access;
   logic        access_we;
-  logic [7:0]  access_addr;
   logic [31:0] access_wdata;
+  logic [2:0]  write_index;
+  logic [2:0]  channel_index [10];
+  logic [7:0]  local_select;
+  logic        data_from_bank;
+  logic        data_from_lane;
+  logic        is_row_cmd;
+  logic        is_row_result;
+  logic        command_table_write;
+  logic        command_select_ok;
+  logic [9:0]  command_read_channel;
   logic        write_now;
   logic        is_ctrl;
   logic        is_status;
   logic        is_flood_limit;
   logic        is_max;
-  logic        is_row_cmd;
   logic        is_row_data;
-  logic        is_row_result;
   logic        command_legal;
   logic        command_run;
   logic        command_refused;
+  logic        settled;
 
   logic        flood_flag;
   logic        protocol_flag;
@@ -76,7 +85,17 @@ module spf_regs #(
   logic [31:0] max_unit_count;
   logic [11:0] flood_context;
   logic        unit_open;
-  logic [32:0] sum;
+  logic        unit_saturated;
+  logic [16:0] low_sum;
+  logic [15:0] low_total;
+  logic        low_carry;
+  logic        stage_valid;
+  logic        stage_sop;
+  logic        stage_eop;
+  logic [11:0] stage_ctx;
+  logic [15:0] high_base;
+  logic [16:0] high_sum;
+  logic        saturated;
   logic [31:0] running;
   logic        update_valid;
   logic        update_sop;
@@ -86,7 +105,7 @@ module spf_regs #(
   logic        flood_set;
   logic        max_write;
 
-  logic [3:0]  result_source;
+  logic [9:0]  result_source;
   logic [31:0] local_word;
   logic [31:0] result_select;
   logic [31:0] read_local;
@@ -142,37 +161,72 @@ module spf_regs #(
     end
   end
 
-  // Take the held access
+  // Take the held access and decode it
+  // Every select is decoded here from the held fields, so that the word index and the wide staging bus, which run out to every macro channel, feed no local logic.
+  assign take_access = state == STATE_IDLE && request_sync;
+
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && request_sync) begin
+    if (take_access) begin
       access_we <= held_we;
-      access_addr <= held_addr;
       access_wdata <= held_wdata;
+      for (int a = 0; a < 8; a++) begin
+        local_select[a] <= held_addr == 8'(a);
+      end
+      data_from_bank <= held_addr[7:2] == 6'b000100;
+      data_from_lane <= held_addr[7:2] == 6'b000101;
+      is_row_cmd <= held_addr == 8'h08;
+      is_row_result <= held_addr[7:3] == 5'b00011;
+      command_table_write <= held_wdata[13:12] == 2'd0;
+      command_select_ok <= !held_wdata[13] || held_wdata[10:9] == 2'd0;
+      for (int lane = 0; lane < 8; lane++) begin
+        command_read_channel[lane] <= held_wdata[13:12] == 2'd1 && held_wdata[10:8] == 3'(lane);
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        command_read_channel[8 + bank] <= held_wdata[13:12] == 2'd3 && held_wdata[10:8] == 3'(bank);
+      end
     end
   end
 
-  // Decode the address
-  assign is_ctrl = access_addr == 8'h01;
-  assign is_status = access_addr == 8'h02;
-  assign is_flood_limit = access_addr == 8'h03;
-  assign is_max = access_addr == 8'h06;
-  assign is_row_cmd = access_addr == 8'h08;
-  assign is_row_data = access_addr[7:3] == 5'b00010;
-  assign is_row_result = access_addr[7:3] == 5'b00011;
+  // Load the word index for writes
+  always_ff @(posedge clk) begin
+    if (take_access && held_we)
+      write_index <= held_addr[2:0];
+  end
+
+  // Load a word index for each macro channel
+  // Each lane and bank takes its own copy, loaded only by a read that it answers, so every copy is placed beside its channel and no index net crosses the die.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (take_access && !held_we && (held_addr[7:3] == 5'b00011 && result_source[lane] || lane == 0 && held_addr[7:2] == 6'b000101))
+        channel_index[lane] <= held_addr[2:0];
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      if (take_access && !held_we && (held_addr[7:3] == 5'b00011 && result_source[8 + bank] || bank == 0 && held_addr[7:2] == 6'b000100))
+        channel_index[8 + bank] <= held_addr[2:0];
+    end
+  end
+
+  assign is_ctrl = local_select[1];
+  assign is_status = local_select[2];
+  assign is_flood_limit = local_select[3];
+  assign is_max = local_select[6];
+  assign is_row_data = data_from_bank || data_from_lane;
 
   assign write_now = state == STATE_ACCESS && step == 4'd0 && access_we;
 
   // Check the row command
-  assign command_legal = !enable && idle && (!cmd_op[1] || cmd_select[2:1] == 2'd0);
+  assign command_legal = !enable && settled && command_select_ok;
   assign command_run = write_now && is_row_cmd && command_legal;
   assign command_refused = write_now && is_row_cmd && !command_legal;
 
   assign cmd_row = access_wdata[7:0];
   assign cmd_select = access_wdata[10:8];
   assign cmd_op = access_wdata[13:12];
-  assign staging_index = access_addr[2:0];
+  assign staging_index = write_index;
   assign staging_data = access_wdata;
-  assign read_index = access_addr[2:0];
+  for (genvar channel = 0; channel < 10; channel++) begin : indexes
+    assign read_index[channel*3 +: 3] = channel_index[channel];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,15 +235,15 @@ module spf_regs #(
       staging_write <= 1'b0;
     end else begin
       cmd_valid <= command_run;
-      table_write <= command_run && cmd_op == 2'd0;
+      table_write <= command_run && command_table_write;
       staging_write <= write_now && is_row_data;
     end
   end
 
   // Remember the channel of the last read
   always_ff @(posedge clk) begin
-    if (command_run && cmd_op[0])
-      result_source <= {cmd_op[1], cmd_select};
+    if (command_run && command_read_channel != 10'd0)
+      result_source <= command_read_channel;
   end
 
   // Write control and status
@@ -211,27 +265,56 @@ module spf_regs #(
     end
   end
 
-  // Count the beat's candidates into its unit
-  assign sum = {1'b0, count_sop ? 32'd0 : unit_count} + 33'(count_value);
-  assign running = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  // Add the beat's candidates to the low half
+  // The count is added in two halves on successive cycles to keep each carry chain short, and STATUS.IDLE waits for the second half.
+  assign low_sum = {1'b0, count_sop ? 16'd0 : low_total} + 17'(count_value);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      low_total <= 16'd0;
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= count_valid;
+      if (count_valid)
+        low_total <= low_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_valid) begin
+      low_carry <= low_sum[16];
+      stage_sop <= count_sop;
+      stage_eop <= count_eop;
+      stage_ctx <= count_ctx;
+    end
+  end
+
+  // Carry into the high half and saturate
+  assign high_base = stage_sop ? 16'd0 : unit_count[31:16];
+  assign high_sum = {1'b0, high_base} + 17'(low_carry);
+  assign saturated = high_sum[16] || (!stage_sop && unit_saturated);
+  assign running = saturated ? 32'hFFFF_FFFF : {high_sum[15:0], low_total};
+
+  // Count the beat into its unit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       unit_open <= 1'b0;
+      unit_saturated <= 1'b0;
       unit_count <= 32'd0;
       last_unit_count <= 32'd0;
       update_valid <= 1'b0;
     end else begin
-      update_valid <= count_valid;
-      if (count_valid) begin
-        if (count_eop) begin
+      update_valid <= stage_valid;
+      if (stage_valid) begin
+        unit_saturated <= saturated && !stage_eop;
+        if (stage_eop) begin
           unit_open <= 1'b0;
           unit_count <= 32'd0;
           last_unit_count <= running;
         end else begin
           unit_open <= 1'b1;
           unit_count <= running;
-          if (count_sop && unit_open)
+          if (stage_sop && unit_open)
             last_unit_count <= unit_count;
         end
       end
@@ -239,10 +322,10 @@ module spf_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (count_valid) begin
-      update_sop <= count_sop;
+    if (stage_valid) begin
+      update_sop <= stage_sop;
       update_count <= running;
-      update_ctx <= count_ctx;
+      update_ctx <= stage_ctx;
     end
   end
 
@@ -269,38 +352,45 @@ module spf_regs #(
     end
   end
 
-  // Select the read word
-  always_comb begin
-    case (access_addr)
-      8'h00: local_word = {16'h5350, 8'h01, 8'(GROUPS)};
-      8'h01: local_word = {31'd0, enable};
-      8'h02: local_word = {28'd0, command_error, protocol_flag, flood_flag, idle};
-      8'h03: local_word = flood_limit;
-      8'h04: local_word = unit_count;
-      8'h05: local_word = last_unit_count;
-      8'h06: local_word = max_unit_count;
-      8'h07: local_word = {20'd0, flood_context};
-      default: local_word = 32'd0;
-    endcase
-  end
-
-  always_comb begin
-    if (result_source[3])
-      result_select = bank_result_word[32*result_source[0] +: 32];
-    else
-      result_select = lane_result_word[32*result_source[2:0] +: 32];
-  end
-
-  // Register the read in two stages
-  // The word bus settles for two cycles after read_index changes, because it runs out to every macro channel and back.
+  // Report idle once the counts have settled
   always_ff @(posedge clk) begin
-    if (state == STATE_ACCESS && step == 4'd1) begin
-      read_local <= local_word;
-      read_staging <= access_addr[2] ? lane_staging_word[31:0] : bank_staging_word[31:0];
-      read_result <= result_select;
+    if (!rst_n)
+      settled <= 1'b0;
+    else
+      settled <= idle && !stage_valid && !update_valid;
+  end
+
+  // Select the read words
+  always_comb begin
+    local_word = {16'h5350, 8'h01, 8'(GROUPS)} & {32{local_select[0]}};
+    local_word = local_word | ({31'd0, enable} & {32{local_select[1]}});
+    local_word = local_word | ({28'd0, command_error, protocol_flag, flood_flag, settled} & {32{local_select[2]}});
+    local_word = local_word | (flood_limit & {32{local_select[3]}});
+    local_word = local_word | (unit_count & {32{local_select[4]}});
+    local_word = local_word | (last_unit_count & {32{local_select[5]}});
+    local_word = local_word | (max_unit_count & {32{local_select[6]}});
+    local_word = local_word | ({20'd0, flood_context} & {32{local_select[7]}});
+  end
+
+  always_comb begin
+    result_select = 32'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      result_select = result_select | (lane_result_word[32*lane +: 32] & {32{result_source[lane]}});
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      result_select = result_select | (bank_result_word[32*bank +: 32] & {32{result_source[8 + bank]}});
     end
   end
 
+  // Register the read words every cycle
+  // The path from a channel's index through its word select and back takes this whole cycle, so the capture has no enable in front of it.
+  always_ff @(posedge clk) begin
+    read_local <= local_word;
+    read_staging <= (lane_staging_word[31:0] & {32{data_from_lane}}) | (bank_staging_word[31:0] & {32{data_from_bank}});
+    read_result <= result_select;
+  end
+
+  // Hold the answer
   always_ff @(posedge clk) begin
     if (state == STATE_ACCESS && step == ACCESS_LAST_STEP) begin
       if (access_we)
