@@ -49,6 +49,7 @@ OP_RESET_PIN = 0x32
 HIT_READY_HIGH = 0
 HIT_READY_LOW = 1
 HIT_READY_RANDOM = 2
+HIT_READY_BURSTS = 3
 
 # rough cost of one register access and one beat, for the watchdog
 ACCESS_NS = 45.0
@@ -129,8 +130,9 @@ class Case:
         self.op(OP_POLL, addr, expect, mask)
         self.accesses += 4
 
-    def hit_ready(self, mode, low_percent=0):
-        self.op(OP_HIT_READY, mode, low_percent)
+    def hit_ready(self, mode, low=0, burst=0):
+        """low is a percentage in the random mode and a count of cycles in the burst mode."""
+        self.op(OP_HIT_READY, mode, low, burst)
 
     def gaps(self, percent):
         self.op(OP_GAPS, percent)
@@ -537,6 +539,15 @@ def flood():
     case.write(ADDR_FLOOD_LIMIT, MASK32)
     case.send(unit([("flood", 64)], 0x888))
     case.idle_check()
+
+    # let a few records out between long stalls, so that the hit queue is full at every slot in turn
+    case.phase("hit bursts")
+    case.hit_ready(HIT_READY_BURSTS, 30, 7)
+    case.send(unit([("hit16", 60), ("low", 8)], 0x9A5))
+    case.op(OP_WAIT_CYCLES, 6000)
+    case.cycles += 8000
+    case.hit_ready(HIT_READY_HIGH)
+    case.idle_check()
     case.finish()
 
 
@@ -594,9 +605,24 @@ def core_reset(seed):
         case.op(OP_WAIT_CYCLES, 6)
         case.op(OP_RESET_PIN, 0, 1)
         case.op(OP_WAIT_CYCLES, 4)
-        case.op(OP_SCAN_MODE, 0)
         case.model.core_reset()
         case.reset_values()
+
+        # stream and read back every lane and bank with the synchronizer still bypassed
+        case.phase("scan mode run")
+        row = library[0].bytes[7]
+        for lane in range(8):
+            case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, lane))
+            for p in range(8):
+                case.read(ADDR_ROW_RESULT + p)
+        for bank in range(2):
+            case.write(ADDR_ROW_CMD, row_command(OP_FRAGMENT_READ, library[0].group * 8 + library[0].member % 8, bank))
+            for w in range(8):
+                case.read(ADDR_ROW_RESULT + w)
+        case.write(ADDR_CTRL, 1)
+        case.send(random_units(case, library, 6, 4, alphabet=alphabet, density=6))
+        case.idle_check()
+        case.op(OP_SCAN_MODE, 0)
     case.finish()
 
 
@@ -640,6 +666,18 @@ def reg_reset():
     case.op(OP_WAIT_SENT)
     case.hit_ready(HIT_READY_HIGH)
     case.idle_check()
+
+    # cut a row command while the core carries it out, then repeat it in the first cycle after release
+    case.phase("reg reset cmd")
+    case.write(ADDR_CTRL, 0)
+    row = library[0].bytes[7]
+    case.op(OP_WRITE_BACKGROUND, ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 3))
+    case.accesses += 1
+    case.op(OP_REG_RESET, 0, 2500, 1500, 2)
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 3))
+    for p in range(8):
+        case.read(ADDR_ROW_RESULT + p)
+    case.read(ADDR_STATUS, mask=0xF)
     case.finish()
 
 

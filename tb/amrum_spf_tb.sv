@@ -321,6 +321,10 @@ module amrum_spf_tb;
   int unsigned hit_index;
   int unsigned hit_ready_mode;
   int unsigned hit_ready_low_percent;
+  int unsigned hit_ready_low_cycles;
+  int unsigned hit_ready_burst;
+  int unsigned burst_left;
+  logic burst_high;
   logic hold_pending;
   logic [63:0] held_data;
 
@@ -329,6 +333,10 @@ module amrum_spf_tb;
     hit_index = 0;
     hit_ready_mode = 1;
     hit_ready_low_percent = 0;
+    hit_ready_low_cycles = 1;
+    hit_ready_burst = 1;
+    burst_left = 0;
+    burst_high = 1'b0;
     hold_pending = 1'b0;
     held_data = 64'h0;
   end
@@ -367,6 +375,15 @@ module amrum_spf_tb;
     case (hit_ready_mode)
       0: hit_ready <= 1'b1;
       1: hit_ready <= 1'b0;
+      // low for a fixed count of cycles, then high for a random count of up to hit_ready_burst
+      3: begin
+        if (burst_left == 0) begin
+          burst_high = !burst_high;
+          burst_left = burst_high ? 1 + next_random() % hit_ready_burst : hit_ready_low_cycles;
+        end
+        burst_left = burst_left - 1;
+        hit_ready <= burst_high;
+      end
       default: hit_ready <= (next_random() % 100) >= hit_ready_low_percent;
     endcase
   end
@@ -669,6 +686,10 @@ module amrum_spf_tb;
         OP_HIT_READY: begin
           hit_ready_mode = field_a;
           hit_ready_low_percent = field_b;
+          hit_ready_low_cycles = field_b == 0 ? 1 : field_b;
+          hit_ready_burst = field_c == 0 ? 1 : field_c;
+          burst_left = 0;
+          burst_high = 1'b0;
         end
 
         OP_CHECK_HITS: begin
