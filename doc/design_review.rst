@@ -41,11 +41,12 @@ to the architecture is reviewed in the same way and added here.
        ``reg_ack`` could answer the first request after ``rst_reg_n``.
      - high
      - Reset synchronizers with asynchronous clear, off the chains.
-       ``in_ready``, ``hit_valid`` and ``reg_ack`` gated by their
-       synchronizer output. No ``reg_ack`` during core reset, and no new
+       ``in_ready``, ``hit_valid`` and ``reg_ack`` gated by a synchronizer
+       output of their own domain (``in_ready`` and ``hit_valid`` each by a
+       copy beside its pins). No ``reg_ack`` during core reset, and no new
        request until the core's acknowledge has fallen. No read side effects.
      - ``+test=core_reset +seed=1``, ``+test=core_reset +seed=2``,
-       ``+test=reg_reset``
+       ``+test=reg_reset``, ``make reset-sim``
    * - R4
      - The table row draws about 76 mW in 27,000 um2. With alternating bumps
        on a 50 um array, each rail had one bump per 5,000 um2 and the drop
@@ -53,7 +54,8 @@ to the architecture is reviewed in the same way and added here.
      - high
      - Grid sized for the table row, fed from bumps 40 um apart on each rail,
        modelled as 16 um pads on the M9 straps.
-     - Early IR run at the floorplan, ``signoff`` ir check
+     - Early IR run on the power grid (``make ir-early``), ``signoff`` IR
+       check
    * - R5
      - A driver puts position p's vector in row bits 32p+31..32p, but the
        macro layout was bit g*8+p. Group bits landed on other groups and hits
@@ -88,10 +90,11 @@ to the architecture is reviewed in the same way and added here.
      - Staging registers beside ``wd_in`` need about 50 ps of hold at every
        corner, about 2,500 hold buffers per channel.
      - medium
-     - Two-cycle multicycle on staging to ``wd_in``, backed by an assertion
-       that the staging never changes within two cycles of a write strobe.
-     - The assertion in every testbench run, hold-buffer count after the
-       clock tree
+     - Multicycle of ``-setup 2`` and ``-hold 2`` on staging to ``wd_in``,
+       backed by assertions in ``spf_table_lane`` and ``spf_verify`` that the
+       staging never changes within two cycles of a write strobe.
+     - The assertions in every testbench run, hold repair after the clock
+       tree
    * - R10
      - The kit update adds 6 to 10% wire capacitance, enough to push a
        345 ps tree past 350 ps, and drive-1 inverters may be 11 to 12% of all
@@ -101,5 +104,5 @@ to the architecture is reviewed in the same way and added here.
        least 15 ps at SS, with the installed kit's cells. The banned instances
        are counted in the first full pass to know the ECO's size before
        closure.
-     - Insertion-delay script at first closure, banned-instance count in the
-       first full pass
+     - ``make clock-report`` at first closure, ``scripts/cell_report.tcl``
+       (banned instances) in the first full pass

@@ -157,13 +157,14 @@ Ports
      - in
      - south
      - static
-     - Test mode, bypasses both reset synchronizers, 0 in functional use
+     - Test mode, bypasses every reset synchronizer, 0 in functional use
    * - ``scan_in``
      - 8
      - in
      - south
      - shift
-     - Scan chain inputs (chain 7 on ``clk_reg``, the others on ``clk_core``)
+     - Scan chain inputs (chain 7 on ``clk_reg``, the others on
+       ``clk_core``). Every stage inverts.
    * - ``scan_out``
      - 8
      - out
@@ -172,23 +173,30 @@ Ports
      - Scan chain outputs
 
 ``in_ready``, ``hit_valid``, ``hit_data``, ``reg_ack`` and ``reg_rdata`` come
-from registers. ``in_ready`` and ``hit_valid`` are gated by the core reset
-synchronizer output and ``reg_ack`` by the register-clock one, so no transfer
-completes while the reset of its domain is asserted.
+from registers. ``in_ready`` and ``hit_valid`` are each gated by a reset
+synchronizer of ``rst_core_n`` placed beside their pins, and ``reg_ack`` by
+the synchronizer of ``rst_reg_n``, so no transfer completes while the reset
+of its domain is asserted.
 
-The port timing is given relative to the clock of each port, at the slow
-corner.
+The port timing is given at the slow corner, relative to the mean arrival of
+the port's clock at the block's registers. The minimum delay is 0 for every
+port.
 
-============================  ==================  ===================
-Ports                         Input delay (ns)    Output delay (ns)
-============================  ==================  ===================
-``in_*``                      0.360               0.400
-``hit_*``                     0.480               0.480
-``reg_*``                     2.0                 2.0
-every port in scan shift      3.0                 3.0
-============================  ==================  ===================
+===================================  ==================  ===================
+Ports                                Input delay (ns)    Output delay (ns)
+===================================  ==================  ===================
+``in_*``                             0.360               0.400
+``hit_*``                            0.480               0.480
+``reg_*``                            2.0                 2.0
+``scan_in``, ``scan_out`` 0 to 6     0.454               0.454
+``scan_in``, ``scan_out`` 7          2.5                 2.5
+every port in scan shift             3.0                 3.0
+===================================  ==================  ===================
 
-In scan shift both clocks run at 10 ns.
+In scan shift both clocks run at 10 ns. In functional mode each scan port is
+timed against its chain's clock at half a period. ``rst_core_n`` and
+``rst_reg_n`` are bounded by a maximum delay of 0.909 ns to their
+synchronizers.
 
 
 Stream input
@@ -381,10 +389,11 @@ and so do register bits not listed. No register has a side effect on read.
 
 The ID reset value is given for ``GROUPS`` = 32 (0x5350_0110 at 16).
 
-STATUS.IDLE reads 1 when no beat, candidate or record is inside the block and
-``hit_valid`` is low. FLOOD, PROTOCOL_ERROR and CMD_ERROR stay set until you
-write a 1 to their bit. Writing 0 leaves a bit unchanged, and bit 0 ignores
-writes.
+STATUS.IDLE reads 1 when no beat, candidate or record is inside the block,
+``hit_valid`` is low and the candidate counters have taken every count. It
+rises a few cycles after the last record has left. FLOOD, PROTOCOL_ERROR and
+CMD_ERROR stay set until you write a 1 to their bit. Writing 0 leaves a bit
+unchanged, and bit 0 ignores writes.
 
 Row commands
 ~~~~~~~~~~~~

@@ -120,9 +120,9 @@ a cycle.
    * - Beat accepted to its candidate count in ``spf_regs``
      - 9
    * - Beat accepted to UNIT_CANDIDATES and LAST_UNIT_CANDIDATES updated
-     - 10
-   * - Beat accepted to MAX_UNIT_CANDIDATES, FLOOD and FLOOD_CONTEXT updated
      - 11
+   * - Beat accepted to MAX_UNIT_CANDIDATES, FLOOD and FLOOD_CONTEXT updated
+     - 12
    * - Queue write to candidate offered to the engines, extractor idle
      - 3
    * - Candidate taken to its first row pair issued
@@ -133,6 +133,12 @@ a cycle.
      - 2
    * - Beat accepted to its first record on ``hit_data``, block idle
      - 16
+
+``spf_regs`` adds each beat's count in two 16-bit halves on successive
+cycles, to keep each carry chain short. The low half is added when the count
+arrives, and the carry goes into the high half one cycle later. A sticky flag
+per unit remembers saturation, so the running count stays at 0xFFFF_FFFF for
+the rest of the unit.
 
 
 Units
@@ -187,7 +193,8 @@ module ``amrum_spf``.
      - inside ``spf_reg_port`` and ``spf_regs``
      - Two-flop synchronizer
    * - ``spf_reset_sync``
-     - ``u_core_reset_sync``, ``u_reg_reset_sync``
+     - ``u_core_reset_sync``, ``u_in_reset_sync``, ``u_hit_reset_sync``,
+       ``u_reg_reset_sync``
      - Reset synchronizer with asynchronous assertion
    * - ``spf_clock_gate``
      - ``u_gate``, ``u_*_gate`` in each unit
@@ -282,11 +289,18 @@ port. The port holds the request in ``clk_reg`` registers and crosses into
 ``clk_core`` and holds the read data while the handshake is open.
 
 ``spf_regs`` sees the request two core edges after it arrives. An access then
-takes three core cycles, because the read word bus runs out to every macro
-channel and back and is given two cycles to settle. A ROW_CMD write takes ten,
-which covers the row operation, the capture in every channel and two cycles of
-staging hold after the write strobe. The acknowledge returns through two
-``clk_reg`` flops, and ``reg_ack`` follows one edge later.
+takes three core cycles. On the edge that takes the access, every address
+and command select is decoded from the held fields and registered, and the
+word index is loaded into the copy of each lane and bank that answers the
+read. There are ten copies (``read_index`` is 10 x 3 bits), each placed beside
+its channel, so no index net crosses the die and the wide word buses feed no
+decode logic. The selected words return within one cycle and are registered
+in ``spf_regs`` on every edge, without an enable. The answer is loaded into
+the held read data on the third edge after that, with the acknowledge. A
+ROW_CMD write takes ten cycles, which covers the row operation, the capture in
+every channel and two cycles of staging hold after the write strobe. The
+acknowledge returns through two ``clk_reg`` flops, and ``reg_ack`` follows one
+edge later.
 
 =========================================  =================================
 Register access                            ``clk_reg`` cycles
@@ -306,7 +320,15 @@ The row staging (ROW_DATA) is held beside every macro, in each lane and in
 each bank, and loaded over a 32-bit word bus to avoid a 256-bit bus across the
 die. A write command writes all copies from their own staging in the same
 cycle. A read leaves the row in the capture registers of the lane or bank that
-was read, and ``spf_regs`` reads it back over the same word bus.
+was read, and ``spf_regs`` reads it back over the same word bus. ROW_DATA
+reads return the staging of bank 0 for words 0 to 3 and of lane 0 for words 4
+to 7.
+
+STATUS.IDLE is a register in ``spf_regs`` (``settled``). It is set one cycle
+after the block holds no beat, candidate or record and both counter stages
+have finished, so it rises up to three cycles after the rest of the block has
+emptied. The counters are then exact. The row command check uses the same
+register, so a row command runs exactly when a read of STATUS would show IDLE.
 
 
 Resets and modes
@@ -315,10 +337,18 @@ Resets and modes
 Each reset pin drives a ``spf_reset_sync``, whose two flip-flops have
 asynchronous clear and are kept off the scan chains. Its output asserts as
 soon as the pin falls and releases two edges of its own clock after the pin
-rises. ``in_ready`` and ``hit_valid`` are ANDed with the core synchronizer
-output and ``reg_ack`` with the register-clock one, so no handshake completes
-while its reset is asserted, even in the edges before the synchronous resets
-take effect.
+rises. ``reg_ack`` is ANDed with the output of ``u_reg_reset_sync``, so no
+handshake completes while its reset is asserted, even in the edges before the
+synchronous resets take effect.
+
+``rst_core_n`` drives three synchronizers on ``clk_core``.
+``u_core_reset_sync`` resets the core logic. ``u_in_reset_sync`` and
+``u_hit_reset_sync`` each drive only the AND in front of ``in_ready`` or
+``hit_valid``, so each is placed beside its pins and the port gate does not
+hang on the root of the core reset tree. The copies may release one edge
+apart from ``u_core_reset_sync``. That is harmless, because after a core reset
+``in_ready`` stays low until CTRL.ENABLE is written again and ``hit_valid``
+stays low until a record arrives, each many cycles later.
 
 Only control state (valid bits, pointers, counters, configuration) is reset,
 synchronously, from the synchronizer output. Datapath registers have no reset.
@@ -338,7 +368,7 @@ Mode             Settings
                  clocks at the scan shift period
 ===============  ==========================================================
 
-``scan_mode`` bypasses both reset synchronizers, and the reset pins then
+``scan_mode`` bypasses all four reset synchronizers, and the reset pins then
 control their domains directly. Clock gates take ``scan_en`` as their test
 enable.
 
@@ -346,14 +376,31 @@ enable.
 Scan
 ----
 
-The design is full scan. Every flip-flop except the four in the reset
+The design is full scan. Every flip-flop except the eight in the four reset
 synchronizers is a scan flop without asynchronous reset, because ASAP7 has no
-scan flop with one. There are eight chains. Chains 0 to 6 hold the
-``clk_core`` flops and are balanced in length. Chain 7 holds the ``clk_reg``
-flops of ``spf_reg_port`` and its synchronizers. The chains are stitched after
-placement in placement order. In the RTL ``scan_in`` is unused and
-``scan_out`` is tied to 0. The macros are not on the chains. The scan pins are
-on the south edge.
+scan flop with one. Synthesis maps every flop to ``DFFHQNx*``, and the flow
+swaps each for the ``SDFHx*`` of the same drive and threshold voltage before
+global placement. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to
+0. The macros are not on the chains. The scan pins are on the south edge, east
+of ``clk_core``.
+
+========  ============  ================================================
+Chain     Clock         Flops in the current placement
+========  ============  ================================================
+0 to 6    ``clk_core``  1,983 each (one chain 1,984), 13,882 in all
+7         ``clk_reg``   79 (``spf_reg_port`` and its synchronizers)
+========  ============  ================================================
+
+The chains are stitched by location after global placement, at the start of
+detailed placement. The ``clk_core`` flops are cut into seven slices of equal
+count from west to east. Each chain runs north through the west half of its
+slice and back south through the east half, in serpentine strips of 5.4 um,
+because both of its ports are on the south edge. A flop whose data input
+comes from the other clock is not left at the end of a chain. ``SDFH`` has
+only a QN output, so every stage inverts and a chain of n flops returns its
+input inverted when n is odd. The lengths change with each placement, and the
+stitch writes the order of every chain to ``reports/scan_chains.txt`` in the
+build folder.
 
 
 Clocking
@@ -378,20 +425,31 @@ clock pin. The first closure keeps 10 ps of insertion delay and 15 ps of setup
 slack in hand for the kit update, which raises wire capacitance by 10% on M1
 to M4 and 6% on M5 to M7. The limits themselves stay the specification's.
 
-Every datapath register group that loads only on a beat, a candidate, a row or
-a register write has its own clock gate (``spf_clock_gate``). This covers the
-input register and its delay line, the capture registers, the window network,
-the queue entries, the extractor, the verify engines and the row staging.
+Every datapath register group that loads only on a beat, a candidate or a
+row has its own clock gate (``spf_clock_gate``). This covers the input
+register and its delay line, the capture registers, the window network, the
+candidate and hit queue entries, the extractor, the verify engines and the row
+staging. The hit output register (``hit_data``) is loaded through a plain
+enable instead. Its load follows ``hit_ready``, which arrives late in the
+cycle, and a clock gate's enable must settle before the gate's own clock
+edge, which comes ahead of the flops' edge. The registers of ``spf_regs`` and
+``spf_reg_port`` also use plain enables.
 
-A buffer at the south pin drives a trunk straight north to a second buffer at
+A buffer at the south pin drives the trunk north to the tree's root buffer at
 the centre of the core registers, from which the tree spreads to the logic
-band and the table row. The macro clock pins are joined to leaf nets of the
-register tree, because a tree of their own would run early against the capture
-flops. Useful skew is not used, since it cannot rescue the macro-to-flop paths
-within the insertion limit.
+band and the table row. The tree uses SLVT ``BUFx12f`` buffers, because a
+gated register sits nine to eleven cells below the clock pin and LVT buffers
+would put it near 480 ps at SS. Each macro clock pin hangs on a leaf buffer of
+its own, a sibling of the leaf buffer whose registers lie nearest the pin. The
+macro then sits at the same depth as its capture registers, which a tree of
+its own would not, and its load stays off their net. Useful skew is not used,
+since it cannot rescue the macro-to-flop paths within the insertion limit.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
+
+The exceptions are listed here with their reasons. The crossing exceptions
+apply in both modes, the others in ``func`` only.
 
 .. list-table::
    :header-rows: 1
@@ -399,22 +457,33 @@ Timing exceptions
 
    * - Paths
      - Exception and reason
-   * - Between ``clk_reg`` and ``clk_core`` in both directions, and from the
-       reset pins
-     - ``set_max_delay`` of 0.909 ns and no hold check, derived under
-       Crossings below. Every such path ends at a synchronizer or at a
-       register that samples it only when it is stable.
-   * - Row staging to ``wd_in`` of every macro
-     - Two-cycle multicycle. The staging changes only between row commands,
-       and a testbench assertion checks that it never changes within two
-       cycles of a write strobe. This avoids about 2,500 hold buffers per
-       channel.
-   * - ``scan_in`` and ``scan_out`` in ``func``
-     - False path. With ``scan_en`` at 0 no flop selects its scan input, so
-       these ports carry no functional path.
+   * - From ``clk_reg`` to ``clk_core`` and from ``clk_core`` to ``clk_reg``
+     - ``set_max_delay`` of 0.909 ns with ``-ignore_clock_latency``, and a
+       false path for hold. The clocks are asynchronous. Every such path ends
+       at a two-flop synchronizer or at a register that samples it only while
+       it is stable. The bound is derived under Crossings below.
+   * - From the ``rst_core_n`` and ``rst_reg_n`` pins
+     - ``set_max_delay`` of 0.909 ns with ``-ignore_clock_latency``, and a
+       false path for hold. Each pin clears its synchronizers at once and is
+       released through them, so only a delay bound applies.
+   * - From the row staging registers (``u_lane*.u_ctrl`` and
+       ``u_verify*.u_engine``) to ``wd_in`` of every macro
+     - Multicycle ``-setup 2`` and ``-hold 2``, so hold is checked at the
+       edge before launch. The staging is loaded only between row commands.
+       The staging stability assertions in ``spf_table_lane`` and
+       ``spf_verify`` fail in every testbench run if the staging changes
+       within two cycles of a write strobe, so no write strobe falls on the
+       edge at which the staging changes. The 2,304 macro write-data pins
+       then need no hold buffers.
 
-The fakeram cells take a derate of 10% instead of the 5% of other cells and
-nets, because their Liberty view is typical only.
+Two further settings look like exceptions but are not. The scan ports have
+port budgets in ``func`` instead of a false path. They carry no function with
+``scan_en`` at 0, but a chain end is a real path from a port to a flop or
+from a flop to a port, so each port gets half a period of its chain's clock
+(0.454 ns for chains 0 to 6 on ``clk_core``, 2.5 ns for chain 7 on
+``clk_reg``). The fakeram cells take a derate of 10% on delays and checks
+instead of the 5% of other cells and nets, because their Liberty view is
+typical only.
 
 
 Floorplan
@@ -424,32 +493,41 @@ The outline is a rectangle with a 2:1 aspect ratio, long side horizontal, at
 52% utilization (standard cells and macros over the core area). The data flow
 runs west to east.
 
-* The eight table macros form one row along the north edge, in lane order
-  from west to east. They stand in facing pairs (0 and 1, 2 and 3, 4 and 5,
-  6 and 7). Even lanes are mirrored with their pins facing east, odd lanes keep
-  their pins facing west, and each pair faces a channel of about 12 um. The
+* The eight table macros form one row flush with the north edge of the core
+  (to the nearest row), in lane order from west to east, centred with about
+  18.8 um to spare on each side. They stand in facing pairs (0 and 1, 2 and
+  3, 4 and 5, 6 and 7). Even lanes are mirrored with their pins facing east, odd lanes keep
+  their pins facing west, and each pair faces a channel of 12 um. The
   channel holds both lanes' capture registers beside ``rd_out``, the row
   staging beside ``wd_in`` and the address registers at the top. The backs of
-  neighbouring pairs stand 1.08 um apart.
-* The two fragment banks face each other across the verify channel in the
-  south-east corner, beside the hit pins.
+  neighbouring pairs stand 1.08 um apart (1.04 to 1.09 um once snapped to the
+  placement sites).
+* The two fragment banks stand on the south edge of the core and face each
+  other across a 12 um verify channel, with the east bank 16 um from the east
+  edge, beside the hit pins. Bank 0 is mirrored with its pins facing east.
 * Below the row, the logic band runs with the data. The input stage is
   placed in the west, the window network outputs and the candidate queue in
   the centre, the extractor east of the centre, the verify engines and the hit
   queue at the east edge, and the registers and the port beside the south
   pins.
 
-==============================  ===================================
-Pins                            Edge
-==============================  ===================================
-``in_*``                        west
-``hit_*``                       east
-``reg_*``, ``scan_*``           south
-``clk_core``, ``rst_core_n``    south, centre
-``clk_reg``, ``rst_reg_n``      south, beside the ``reg_*`` pins
-==============================  ===================================
+==============================  ====================================================
+Pins                            Place
+==============================  ====================================================
+``in_*``                        west edge, in bus order
+``hit_*``                       east edge, in bus order, from the south corner up
+                                to 10 um above the fragment banks
+``clk_core``                    centre of the south edge
+``rst_core_n``                  south edge, 2 um east of ``clk_core``
+``reg_*``                       south edge, in bus order, between 20% and 44% of
+                                the core width from the west
+``clk_reg``, ``rst_reg_n``      south edge, 2 um and 4 um east of the ``reg_*``
+                                pins
+``scan_*``                      south edge, 6 to 26 um east of ``clk_core``
+==============================  ====================================================
 
-Signals route on M1 to M7. M8 and M9 carry power.
+Horizontal pins are on M4 and vertical pins on M5. Signals route on M1 to M7.
+M8 and M9 carry power.
 
 
 Power grid
@@ -469,17 +547,23 @@ M5           straps, also landing on the macros' M4 pins   0.12        5.4 um
 M8, M9       mesh over the whole core and the macros       1.6         10 um
 ===========  ============================================  ==========  ================
 
+On each strap layer a VDD and a VSS strap run side by side, and the pair
+repeats at the pitch in the table. The macros' supply pins run east to west
+on M4 across the whole macro, so every M5 strap that crosses a macro lands on
+them. The M9 straps are the block's supply pins, so the abstract shows where
+the bumps land.
+
 The table row draws about 76 mW (72 mW in the macros, the rest in the
 channels) in about 27,000 um2, or 2.8 W/mm2. The grid is sized for the row and
 not for the die average. The drop is judged from feed points on the M9 straps
-under the chip's bumps. The bumps of each rail are 40 um apart, and the two
-rails are offset by 20 um in x and y. Each bump is modelled as the strap
-points under a 16 um pad, which with a 10 um strap pitch always covers two
-straps of its own net. Each rail then has one bump per 1,600 um2, and about 17
-bumps per rail feed the table row, each carrying about 7 mA (76 mW at 0.63 V).
-An early grid run on the floorplan, with the macro powers, checks the drop
-before placement. These figures rest on the specification's macro powers and
-on typical-only macro views, so they are estimates.
+under the chip's bumps (``flow/lib/bumps.tcl``). The bumps of each rail are 40
+um apart, and the two rails are offset by 20 um in x and y. Each bump is
+modelled as the strap points under a 16 um pad, which with a 10 um strap pitch
+always covers two straps of its own net. Each rail then has one bump per 1,600
+um2, and about 17 bumps per rail feed the table row, each carrying about 7 mA
+(76 mW at 0.63 V). An early grid run on the floorplan (``make ir-early``),
+with the macro powers, checks the drop before placement. These figures rest on the specification's
+macro powers and on typical-only macro views, so they are estimates.
 
 
 Sizes and margins
@@ -488,24 +572,35 @@ Sizes and margins
 Die outline
 ~~~~~~~~~~~
 
-===============================================  ===============
-Item                                             Area (um2)
-===============================================  ===============
-8 table macros, 33.25 x 84.0                     22,344
-2 fragment macros, 16.72 x 84.0                  2,809
-Standard cells (first estimate)                  8,000
-Total                                            33,153
-Core at 52% utilization                          63,756
-===============================================  ===============
+Synthesis gives about 41,800 cells at ``GROUPS`` = 32 and about 30,300 at
+``GROUPS`` = 16 (synthesis only), so ``GROUPS`` = 32 comes nearest to the
+planned 50,000. The floorplan script sizes the core from the synthesized
+netlist at ``GROUPS`` = 32, counting every flop at the size of its scan twin.
 
-A 2:1 core of 63,756 um2 is 357 x 179 um. The floorplan script sizes the core
-from the synthesized netlist, counting every flop at the size of its scan
-twin, and the outline is fixed at RTL freeze. The table row is four pairs of 2
-x 33.25 um with a 12 um channel, plus three 1.08 um gaps between the backs of
-the pairs, or 317 um, and it is centred on the north edge with about 20 um to
-spare on each side. The row is 84 um tall and leaves a logic band of about 95
-um below it. The fragment banks (84 um tall, 45.4 um wide with their channel)
-stand in the south-east corner of that band, 16 um from the east edge.
+==================================================  ===============
+Item                                                Area (um2)
+==================================================  ===============
+8 table macros, 33.25 x 84.0                        22,344
+2 fragment macros, 16.72 x 84.0                     2,809
+Standard cells at synthesis, flops as scan flops    7,540
+Total                                               32,693
+Core at 52% utilization                             62,871
+Core as built, 354.834 x 177.390                    62,944
+==================================================  ===============
+
+A 2:1 core of 62,871 um2 is 177.30 um tall. The script rounds the height up to
+a whole number of 0.27 um rows (657 rows, 177.390 um) and the width up to a
+whole number of sites (354.834 um). A margin of 2.16 um on each side gives a
+die of 359.154 x 181.710 um. After placement, with the flow's buffers, the
+check reports 52.5% utilization. The outline is fixed at RTL freeze.
+
+The table row is four pairs of 2 x 33.25 um with a 12 um channel, plus three
+1.08 um gaps between the backs of the pairs, or 317.2 um. It is centred on
+the north edge with about 18.8 um to spare on each side. The row is 84 um
+tall and leaves a logic band of about 93 um below it. The fragment banks (84
+um tall, 45.4 um wide with their channel) stand in the south-east corner of
+that band, 16 um from the east edge, with about 9 um between them and the
+table row.
 
 The core is at least 172 um tall, so that the banks fit under the table row
 with a 4 um gap. At 2:1 and 52% that floor is reached when the cells fall
@@ -535,18 +630,26 @@ Hit queue and issue credit
 
 An engine issues a row pair only when the hit queue has room for that pair and
 for every pair already in flight, two entries per pair. A pair is in flight
-for the four cycles from issue to compare result, and the issue credit is a
-register, so an issuing pair may find four pairs in flight. That takes 2 x (1
-+ 4) = 10 entries. A candidate whose 16 rows all hit writes two records a
-cycle while the port drains one, and it leaves up to nine records stored once
-its last result arrives. The hit queue therefore has 10 + 9 = 19 entries, and
-the output register holds one more record.
+for the four cycles from issue to compare result, and the issue credit is
+formed in registers a cycle ahead, so an issuing pair may find four pairs in
+flight. That takes 2 x (1 + 4) = 10 entries. A candidate whose 16 rows all hit
+writes two records a cycle while the port drains one, and it leaves up to nine
+records stored once its last result arrives. The hit queue therefore has 10 +
+9 = 19 entries, and the output register holds one more record.
 
 With ``hit_ready`` low, the engines stop with room already kept for every pair
 in flight, and the queue cannot overflow. With ``hit_ready`` high, a candidate
 whose 16 rows all hit runs without a stall from an empty queue. A cycle count
 of the credit rule shows that 14 entries would just do, so 19 leaves five
 entries for records of earlier candidates.
+
+``hit_ready`` arrives 480 ps into the cycle, so it reaches only flops and the
+enable of the output register. The queue registers its read state (read
+pointer, stored count, issue credit) as if ``hit_ready`` were high and
+corrects it in the next cycle from the registered ``hit_ready``. ``hit_valid``
+has an internal twin (``offered``) that the queue logic uses, so the port
+register drives only the reset gate in front of the pin. An assertion checks
+that the two never differ.
 
 Crossings
 ~~~~~~~~~
@@ -630,3 +733,41 @@ credit loop) and the hit queue. For a unit of N full beats with c true
 candidates, the first condition reads 8 (2.1 + c) <= N in the random case.
 Units shorter than about 17 beats (136 bytes) thus use up the candidate rate
 on their start alone.
+
+
+Checks
+------
+
+Besides the testbench and the ``signoff`` command, the project has its own
+checks for what ``signoff`` does not measure. Each reports its progress as
+it runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it holds
+   * - ``scripts/scan_shift_sim`` (``make scan-sim``)
+     - Shifts a pattern through every chain of a stitched database (the
+       placed one unless ``SCAN_DATABASE`` names another) and checks each
+       chain's length, inversion and order against the stitch's listing.
+   * - ``scripts/reset_sim`` (``make reset-sim``)
+     - Runs the RTL in Icarus from unknown flops and fails if ``in_ready``,
+       ``hit_valid``, ``reg_ack`` or ``scan_out`` is unknown after its reset.
+   * - ``scripts/clock_report.tcl`` (``make clock-report``)
+     - Measures ``clk_core`` insertion and skew at SS, TT and FF on the
+       routed database. It fails above 350 ps or 80 ps and warns above the
+       340 ps first-closure target.
+   * - ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
+     - Holds the placed database and the flow settings to the floorplan and
+       scan targets: outline, utilization within 47% to 57%, macro count and
+       orientation, keep-outs, pin sides, routing layers and the eight
+       chains.
+   * - ``scripts/cell_report.tcl`` (run in ``openroad`` with
+       ``CELL_DATABASE`` set)
+     - Counts the standard cells by threshold voltage, fails above 25% SLVT,
+       and counts the instances that the kit update bans.
+
+``make signoff`` runs ``clock-report`` and ``check-floorplan`` after the
+``signoff`` command. CI runs ``check-floorplan`` on the placed design.

@@ -14,3 +14,12 @@ scan-sim: $(SCAN_DATABASE)
 reset-sim:
 	@mkdir -p $(LOGS)
 	scripts/reset_sim --work $(BUILD_DIR)/reset_sim 2>&1 | tee $(LOGS)/reset_sim.log
+
+# Count cells by threshold voltage and the instances that the kit update bans
+# CELL_DATABASE picks another database, for example the placed one.
+CELL_DATABASE ?= $(BUILD_DIR)/final.odb
+.PHONY: cell-report
+cell-report: $(CELL_DATABASE)
+	@mkdir -p $(BUILD_DIR)/reports
+	CELL_DATABASE=$(CELL_DATABASE) openroad -no_init -exit scripts/cell_report.tcl 2>&1 \
+	    | tee $(BUILD_DIR)/reports/cell_report.rpt | grep '^cell_report'
