@@ -17,8 +17,10 @@ SETUP      := flow/$(DESIGN)/setup.tcl
 OPENROAD_LIB := flow/lib/load.tcl flow/lib/checks.tcl flow/lib/reports.tcl
 SDC_FILES  := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn global_place place ci-flow clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place ci ci-bench ci-flow ci-layout ci-early signoff signoff-run clean-flow FORCE
 .DELETE_ON_ERROR:
+
+all: finish
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -26,9 +28,11 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 global_place: $(BUILD_DIR)/4_1_global_place.odb
 place: $(BUILD_DIR)/4_place.odb
 
-# Run the flow through global placement, which fails on unconstrained endpoints,
+# Run the flow through placement, which fails on unconstrained endpoints,
 # unmatched constraint names, illegal macros and open supplies
-ci-flow: global_place
+# It ends after detailed placement because the scan chains are stitched there, and both the
+# early sign-off and the floorplan check trace them.
+ci-flow: place
 
 # Stage inputs, judged by content
 SYNTH_INPUTS        := $(RTL_FILES) $(SETUP) flow/lib/synth.tcl
@@ -71,5 +75,52 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(LOGS)/4_place.log | $(PROGRESS)
 
+# Run signoff and accept only the listed verdicts on its last line
+# Arguments: signoff's options, its log, the verdicts allowed
+SIGNOFF_JOBS ?= 4
+define run_signoff
+	@mkdir -p $(dir $(2))
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(1) 2>&1 | tee $(2)
+	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(2) | tail -n 1); \
+	echo "$@: $${verdict:-no verdict in $(2)}"; \
+	[[ "$$verdict" =~ ^SIGNOFF\ ($(3))(\ |$$) ]]
+endef
+
+# Continuous integration
+# The bench checks and the early constraint check stop short of sign-off, so PARTIAL is their best verdict.
+# The bench checks take about 19 minutes, most of it mutants, so they run beside the flow.
+CI_SIGNOFF_DIR := build/signoff_ci
+CI_BENCH_CHECKS := lock,design,bench,mutants
+CI_JOBS ?= 2
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-bench ci-layout
+
+ci-layout: ci-flow
+	$(MAKE) --no-print-directory ci-early check-floorplan
+
+ci-bench:
+	$(call run_signoff,--only $(CI_BENCH_CHECKS) --out $(CI_SIGNOFF_DIR)/bench,$(CI_SIGNOFF_DIR)/bench.log,PARTIAL|OPEN|PASS)
+
+ci-early: $(BUILD_DIR)/4_place.odb
+	$(call run_signoff,--early $< --out $(CI_SIGNOFF_DIR)/early,$(CI_SIGNOFF_DIR)/early.log,PARTIAL|OPEN|PASS)
+
+# Build to GDS and run every check
+# PROJECT_CHECKS lists the project's own checks, which run after signoff's whether it passes or
+# not. Makefiles that add a check append its target to the list.
+PROJECT_CHECKS := clock-report check-floorplan
+signoff: finish
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    echo "signoff: make $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-run:
+	$(call run_signoff,,$(LOGS)/signoff.log,OPEN|PASS)
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+include flow/lib/back.mk flow/lib/power.mk flow/lib/verify.mk

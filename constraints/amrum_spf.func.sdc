@@ -80,6 +80,9 @@ set staging [get_cells {u_lane*.u_ctrl.g_staging*.value* u_verify*.u_engine.stag
 set write_data [get_pins {u_lane*.u_ram.g_macro.u_macro/wd_in* u_verify*.u_ram.u_macro/wd_in*}]
 
 # Give the row staging two cycles to the macro write data
-# The staging never changes within two cycles of a write strobe, which a bench assertion checks.
-set_multicycle_path 2 -setup -from $staging -to $write_data
-set_multicycle_path 1 -hold -from $staging -to $write_data
+# The staging is loaded only between row commands, and the staging stability assertions in
+# spf_table_lane and spf_verify fail if it changes within two cycles of a write strobe. Hold is
+# therefore checked at the edge before launch, since no write strobe falls on the edge at which
+# the staging changes, and the macro pins need no hold buffers.
+set_multicycle_path -setup 2 -from $staging -to $write_data
+set_multicycle_path -hold 2 -from $staging -to $write_data

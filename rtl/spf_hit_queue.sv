@@ -50,7 +50,6 @@ module spf_hit_queue (
   logic             issue_if_ready;
   logic             issue_if_waiting;
   logic [63:0]      head;
-  logic             output_clk;
   logic [63:0]      output_data;
 
   // Write up to two records, bank 0 first
@@ -153,15 +152,13 @@ module spf_hit_queue (
     end
   end
 
-  spf_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (pop),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    output_data <= head;
+  // Load the head when the output register moves on
+  // A plain enable is used because pop follows hit_ready, which arrives late, and a clock gate's
+  // enable must settle before the gate's own clock edge, which comes ahead of the flops' edge.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      output_data <= head;
+    end
   end
 
   // Offer the record

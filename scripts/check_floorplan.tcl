@@ -1,7 +1,7 @@
 # Floorplan and scan targets
 
 source flow/amrum_spf/setup.tcl
-set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$build_dir/4_1_global_place.odb"}]
+set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$build_dir/4_place.odb"}]
 set passed 0
 set failed 0
 
@@ -191,7 +191,37 @@ verdict routing_layers [expr {$high eq {} && $signal_layers eq {M1 M7}}] \
     [expr {$high eq {} ? "signals on $signal_layers, supplies alone on M8 and M9" : "[llength $high] faults, first [lrange $high 0 2]"}]
 
 # Trace the scan chains from scan_in to scan_out
+# Port, repair and hold buffers may stand between neighbours, so the trace passes through buffers.
 source flow/lib/scan_procs.tcl
+
+proc scan_successor {net last depth} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $last} { return [$iterm getInst] }
+    }
+    if {$depth >= 12} { return "" }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { continue }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} { continue }
+        set found [scan_successor $output $last [expr {$depth + 1}]]
+        if {$found ne ""} { return $found }
+    }
+    return ""
+}
+
+proc reaches_port {net port depth} {
+    if {[$port getNet] eq $net} { return 1 }
+    if {$depth >= 12} { return 0 }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { continue }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [reaches_port $output $port [expr {$depth + 1}]]} { return 1 }
+    }
+    return 0
+}
+
 set lengths {}
 set problems {}
 set on_chain 0
@@ -202,10 +232,7 @@ for {set index 0} {$index < 8} {incr index} {
     set clocks {}
     set last ""
     while {$net ne "NULL" && $length <= 100000} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $last} { set next [$iterm getInst] }
-        }
+        set next [scan_successor $net $last 0]
         if {$next eq ""} { break }
         incr length
         dict set clocks [root_clock [$next findITerm CLK]] 1
@@ -213,7 +240,7 @@ for {set index 0} {$index < 8} {incr index} {
         set net [[$next findITerm QN] getNet]
     }
     set out [$block findBTerm "scan_out\[$index\]"]
-    if {$length == 0 || $out eq "NULL" || [$out getNet] ne $net} {
+    if {$length == 0 || $out eq "NULL" || $net eq "NULL" || ![reaches_port $net $out 0]} {
         lappend problems "chain $index does not reach scan_out\[$index\] ($length flops)"
     } else {
         set expected [expr {$index < 7 ? "clk_core" : "clk_reg"}]

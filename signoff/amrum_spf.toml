@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/amrum_spf/1_synth.v"
-odb = "build/amrum_spf/6_final.odb"
-gds = "build/amrum_spf/6_final.gds"
+odb = "build/amrum_spf/final.odb"
+gds = "build/amrum_spf/final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"

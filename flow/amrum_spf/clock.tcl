@@ -1,7 +1,11 @@
 # Amrum-SPF clock tree
 
 set block [ord::get_db_block]
-set clock_buffer BUFx12f_ASAP7_75t_L
+
+# Use SLVT clock buffers
+# A gated register sits nine to eleven cells below the clock pin, and LVT buffers put the gated
+# registers near 480 ps at SS. The tree is 3% of the cells, so the SLVT share stays small.
+set clock_buffer BUFx12f_ASAP7_75t_SL
 
 # Return the location of an instance pin in um
 proc pin_location {iterm} {
@@ -46,9 +50,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # Build both trees
 # Leaves gather up to 20 sinks within 30 um, so that a BUFx12f leaf keeps its slew on M5.
 # The non-default rule is assigned after timing repair, which stops on rules set by the tree.
+# The tree builder's delay buffers, which balance free branches against gated ones, overshot
+# by 100 to 150 ps on this design (640 ps insertion at SS), so they are left out.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-    -balance_levels -apply_ndr none
+    -no_insertion_delay -apply_ndr none
 
 # Buffer the trunk at the core clock pin
 # The tree's root buffer sits at the centre of its registers. A buffer at the south pin drives
@@ -83,7 +89,10 @@ proc buffered_root {net} {
 set leaves {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_buffer} continue
+
+    # Skip the tree's dummy loads, whose outputs drive nothing
     set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
     set locations {}
     foreach load [$net getITerms] {
         if {[dict exists $register_pins [$load getName]]} {

@@ -60,13 +60,14 @@ set core_utilization 0.52
 set core_aspect 2.0
 set core_margin 2.16
 set core_min_height 172.0
-set table_channel 12.0
+set table_channel 16.0
 set table_back_gap 1.08
 set bank_channel 12.0
 set bank_east_gap 16.0
 set macro_halo {1.08 1.08}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
+set row_min_width 14.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers {M1 M7}
@@ -80,7 +81,6 @@ set ground_net VSS
 set scan_swap_script flow/lib/scan_swap.tcl
 set scan_stitch_script flow/lib/scan_stitch.tcl
 set place_density 0.62
-set place_reweight_overflow {50}
 set place_pad_left 0
 set place_pad_right 0
 set timing_corner SS

@@ -13,6 +13,12 @@ GROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) fl
 ROUTE_INPUTS  := $(BUILD_DIR)/6_groute.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/route.tcl
 FINISH_INPUTS := $(BUILD_DIR)/7_route.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/finish.tcl flow/lib/stream_gds.py flow/lib/layout_png.py
 
+# Build each stage's database before hashing it for the next
+$(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb
+$(STAMPS)/groute.hash: $(BUILD_DIR)/5_cts.odb
+$(STAMPS)/route.hash: $(BUILD_DIR)/6_groute.odb
+$(STAMPS)/finish.hash: $(BUILD_DIR)/7_route.odb
+
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log | $(PROGRESS)

@@ -70,6 +70,15 @@ proc check_macros {} {
 
 # Check that every supply pin of every instance is on a net and that each grid is whole
 proc check_supplies {power ground} {
+    check_supply_pins
+    foreach net [list $power $ground] {
+        check_power_grid -net $net
+    }
+}
+
+# Check that every supply pin of every instance is on a net
+# This is enough once the grid has passed, since the grid check alone takes minutes.
+proc check_supply_pins {} {
     set block [ord::get_db_block]
     set open 0
     foreach inst [$block getInsts] {
@@ -83,9 +92,6 @@ proc check_supplies {power ground} {
     }
     if {$open} {
         error "$open supply pins are unconnected"
-    }
-    foreach net [list $power $ground] {
-        check_power_grid -net $net
     }
     puts "every supply pin is connected"
 }

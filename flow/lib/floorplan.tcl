@@ -46,7 +46,8 @@ source flow/$design/floorplan.tcl
 check_macros
 
 # Cut rows around the macros and insert taps
-cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+# Row pieces narrower than row_min_width are dropped, because tapcell leaves them without a tap.
+cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1] -row_min_width $row_min_width
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 write_db $build_dir/2_floorplan.odb

@@ -9,7 +9,7 @@ source flow/lib/reports.tcl
 # The swap comes first, so that placement and sizing see the final flop sizes.
 source $scan_swap_script
 global_connect
-check_supplies $power_net $ground_net
+check_supply_pins
 
 # Read the functional constraints and refuse unconstrained logic
 foreach sdc $sdc_func { read_constraints $sdc }
@@ -19,9 +19,14 @@ check_constraints
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 
-# Place timing-driven
-global_placement -timing_driven -timing_driven_net_reweight_overflow $place_reweight_overflow \
-    -density $place_density -pad_left $place_pad_left -pad_right $place_pad_right
+# Remove the synthesis buffers
+# Repair after placement buffers the nets again from placed wire lengths.
+remove_buffers
+
+# Place without timing weights
+# Timing-driven placement rebuffered every driver at its reweight point, in its virtual mode too,
+# and that took most of its 19 minutes. Timing repair in the next stage meets the same paths in two.
+global_placement -density $place_density -pad_left $place_pad_left -pad_right $place_pad_right
 estimate_parasitics -placement
 check_macros
 

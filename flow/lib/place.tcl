@@ -12,9 +12,18 @@ set_dont_use $dont_use_cells
 source $scan_stitch_script
 check_constraints
 
-# Repair slew, capacitance and fanout on placement parasitics
+# Buffer the ports and repair slew, capacitance and fanout on placement parasitics
+# The scan enable reaches every flop but is constant under case analysis, so neither buffer_ports
+# nor repair_design would touch it. Both test inputs are released for these two steps, and the
+# constraints are read again after.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs
 repair_design
+foreach sdc $sdc_func { read_constraints $sdc }
+
+# Repair setup
+repair_timing -setup -skip_last_gasp
 
 # Legalize
 set_placement_padding -global -left $place_pad_left -right $place_pad_right

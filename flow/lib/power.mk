@@ -13,6 +13,7 @@ bump-sources: $(BUILD_DIR)/3_pdn.odb
 	$(OPENROAD) flow/lib/write_sources.tcl 2>&1 | tee $(LOGS)/bump_sources.log | $(PROGRESS)
 
 # Hold the placed design to the floorplan and scan targets
-check-floorplan: $(BUILD_DIR)/4_1_global_place.odb
+# The chains are stitched in detailed placement, so the check reads that stage's database.
+check-floorplan: $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(LOGS)
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | $(PROGRESS)
+	CHECK_DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | $(PROGRESS)

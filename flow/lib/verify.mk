@@ -23,3 +23,6 @@ cell-report: $(CELL_DATABASE)
 	@mkdir -p $(BUILD_DIR)/reports
 	CELL_DATABASE=$(CELL_DATABASE) openroad -no_init -exit scripts/cell_report.tcl 2>&1 \
 	    | tee $(BUILD_DIR)/reports/cell_report.rpt | grep '^cell_report'
+
+# Run the simulations and the cell report with the sign-off checks
+PROJECT_CHECKS += scan-sim reset-sim cell-report
