@@ -29,3 +29,23 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 7,606
      - :doc:`r01_first_placement`
+   * - r02
+     - 90d78ac
+     - detailed placement
+     - -6.5
+     - -27.7
+     - -16.1 (ideal clock)
+     - \-
+     - \-
+     - 7,881
+     - :doc:`r02_placement_after_rtl_fix`
+   * - r03
+     - 90d78ac
+     - global route (stopped)
+     - -26.7
+     - -130.7
+     - -66.8 (FF)
+     - 76 (probe)
+     - \-
+     - 9,200
+     - :doc:`r03_clock_tree_and_global_route`
