@@ -90,7 +90,7 @@ endef
 # The bench checks and the early constraint check stop short of sign-off, so PARTIAL is their best verdict.
 # The bench checks take about 19 minutes, most of it mutants, so they run beside the flow.
 CI_SIGNOFF_DIR := build/signoff_ci
-CI_BENCH_CHECKS := lock,design,bench,mutants
+CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_JOBS ?= 2
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-bench ci-layout
