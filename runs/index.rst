@@ -49,3 +49,13 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 9,200
      - :doc:`r03_clock_tree_and_global_route`
+   * - r04
+     - df82012
+     - detailed placement
+     - -13.0
+     - -29.4
+     - 0.1 (ideal clock)
+     - \-
+     - \-
+     - 8,104
+     - :doc:`r04_wider_channels`

@@ -60,7 +60,7 @@ set core_utilization 0.52
 set core_aspect 2.0
 set core_margin 2.16
 set core_min_height 172.0
-set table_channel 16.0
+set table_channel 17.0
 set table_back_gap 1.08
 set bank_channel 12.0
 set bank_east_gap 16.0
