@@ -59,3 +59,13 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 8,104
      - :doc:`r04_wider_channels`
+   * - r05
+     - 292283a
+     - detailed placement
+     - -29.9
+     - -161.5
+     - -16.1 (ideal clock)
+     - \-
+     - \-
+     - 7,822
+     - :doc:`r05_channels_17um`
