@@ -495,9 +495,9 @@ runs west to east.
 
 * The eight table macros form one row flush with the north edge of the core
   (to the nearest row), in lane order from west to east, centred with about
-  18.8 um to spare on each side. They stand in facing pairs (0 and 1, 2 and
+  8.8 um to spare on each side. They stand in facing pairs (0 and 1, 2 and
   3, 4 and 5, 6 and 7). Even lanes are mirrored with their pins facing east, odd lanes keep
-  their pins facing west, and each pair faces a channel of 12 um. The
+  their pins facing west, and each pair faces a channel of 17 um. The
   channel holds both lanes' capture registers beside ``rd_out``, the row
   staging beside ``wd_in`` and the address registers at the top. The backs of
   neighbouring pairs stand 1.08 um apart (1.04 to 1.09 um once snapped to the
@@ -594,9 +594,16 @@ whole number of sites (354.834 um). A margin of 2.16 um on each side gives a
 die of 359.154 x 181.710 um. After placement, with the flow's buffers, the
 check reports 52.5% utilization. The outline is fixed at RTL freeze.
 
-The table row is four pairs of 2 x 33.25 um with a 12 um channel, plus three
-1.08 um gaps between the backs of the pairs, or 317.2 um. It is centred on
-the north edge with about 18.8 um to spare on each side. The row is 84 um
+The table row is four pairs of 2 x 33.25 um with a 17 um channel, plus three
+1.08 um gaps between the backs of the pairs, or 337.2 um. It is centred on
+the north edge with about 8.8 um to spare on each side. Those end pieces,
+and any row piece under 14 um wide, get no rows, because the tap cell
+inserter leaves such pieces without a tap. The channels were 12 um at
+first. With 12 um channels each held about 3,150 cells and 13,500 pins
+beside about 1,040 macro pins, and global routing could not clear its
+overflow there (run r03). A 16 um channel keeps only 13.84 um of row inside
+the macro halos, so its rows were dropped (run r04). At 17 um each channel
+keeps 14.84 um of row. The row is 84 um
 tall and leaves a logic band of about 93 um below it. The fragment banks (84
 um tall, 45.4 um wide with their channel) stand in the south-east corner of
 that band, 16 um from the east edge, with about 9 um between them and the

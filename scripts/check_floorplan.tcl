@@ -102,9 +102,11 @@ foreach inst $tables {
     if {[$box xMin] <= $previous_x} { lappend problems "lane $lane not east of lane [expr {$lane - 1}]" }
     if {[microns [expr {[$core yMax] - [$box yMax]}]] > 2.0} { lappend problems "lane $lane off the north edge" }
     set previous_x [$box xMin]
+    # Hold each channel near its 17 um
+    # A channel under 16.2 um keeps less than 14 um of row inside the halos, so cut_rows drops its rows and the capture registers leave the macro pins.
     if {$lane % 2} {
         set channel [microns [expr {[$box xMin] - [[[lindex $tables [expr {$lane - 1}]] getBBox] xMax]}]]
-        if {$channel < 8.0 || $channel > 16.0} { lappend problems [format "channel %d-%d is %.2f um" [expr {$lane - 1}] $lane $channel] }
+        if {$channel < 16.2 || $channel > 18.0} { lappend problems [format "channel %d-%d is %.2f um" [expr {$lane - 1}] $lane $channel] }
     }
 }
 if {[llength $banks] == 2} {
