@@ -8,10 +8,11 @@ sub-patterns of each flagged group exactly against the window, and returns
 one 64-bit record for every exact hit. It is built in ASAP7 with eight
 fakeram7_256x256 table macros and two fakeram_256x128 fragment banks.
 
-![Placement of r02](runs/r02_place.png)
+![Placement of r05](runs/r05_place.png)
 
-The picture is the placed design of run r02 (commit 90d78ac): the table row
-along the north edge in lane order, the fragment banks in the south-east
+The picture is the placed design of run r05 (commit 292283a): the table row
+along the north edge in lane order, with the capture and staging registers
+in the channels between facing macros, the fragment banks in the south-east
 corner, and the logic band below the row.
 
 **Status: not signed off.** The design is placed and its clock tree is
@@ -23,21 +24,22 @@ built, but it is not yet routed, so the routed database, the GDS and a whole
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), setup | 909 ps, WNS >= 0 | WNS -6.5 ps, TNS -27.7 ps after placement | r02, 90d78ac |
-| | | WNS -26.7 ps, TNS -130.7 ps after the clock tree | r03, 90d78ac |
+| Core clock at SS (0.63 V, 100 C), setup | 909 ps, WNS >= 0 | WNS -29.9 ps, TNS -161.5 ps after placement | r05, 292283a |
+| | | WNS -26.7 ps, TNS -130.7 ps after the clock tree (12 um channels) | r03, 90d78ac |
 | Hold at FF | >= 0 | -66.8 ps after the clock tree, 8,624 hold buffers | r03, 90d78ac |
 | Core clock insertion | <= 350 ps | 375.3 ps at SS (open) | r03, 90d78ac |
 | Core clock skew | <= 80 ps | 188.7 ps at SS, 119.9 ps at FF (open) | r03, 90d78ac |
-| SLVT share of cells | <= 25% | 1.4% after placement | r02, 90d78ac |
-| Outline and utilization | 2:1, 52% | core 354.8 x 177.4 um, 52% | r02, 90d78ac |
-| Cells | about 50,000 | 41,768 at synthesis, 38,675 placed, 49,311 after the tree | r02, r03 |
+| SLVT share of cells | <= 25% | 1.7% after placement | r05, 292283a |
+| Outline and utilization | 2:1, 52% | core 354.8 x 177.4 um, 52.4% | r05, 292283a |
+| Cells | about 50,000 | about 41,800 at synthesis, 38,684 placed | r05, 292283a |
+| | | 49,311 after the tree, 17% of them hold buffers | r03, 90d78ac |
 | Signal layers | M1 to M7 | routing layers set to M2 to M7, not routed yet | |
-| Static IR drop per rail | <= 2% | estimate only, see the specification | |
+| Static IR drop per rail | <= 2% | estimate on the floorplan grid: 1.03% VDD, 1.19% VSS | r05, 292283a |
 | Throughput (`bench_scan_bytes_per_cycle`) | >= 7.9 | 8.0 (70.4 Gb/s) | bench, 33f8edd |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | bench, 33f8edd |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | bench, 33f8edd |
 | DRC, LVS | clean | not run | |
-| Instances that the kit update bans | ECO under 15% | 7,301 (18.9%), almost all INVx1 | r02, 90d78ac |
+| Instances that the kit update bans | ECO under 15% | 7,324 (18.9%), almost all INVx1 | r05, 292283a |
 
 GROUPS is 32. At GROUPS = 16 the design synthesizes to about 30,300 cells,
 so 32 comes nearest to the planned 50,000.
