@@ -69,3 +69,23 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 7,822
      - :doc:`r05_channels_17um`
+   * - r06
+     - 292283a
+     - global route (stopped)
+     - -163.7
+     - -8,603.7
+     - -86.2 (FF)
+     - 190 on M6 (probe)
+     - \-
+     - 9,135
+     - :doc:`r06_old_tree_on_17um`
+   * - r07
+     - this commit
+     - clock tree, global route started
+     - -63.7
+     - -1,187.2
+     - -2.0 (FF)
+     - 317 on M6 (probe)
+     - \-
+     - 8,411
+     - :doc:`r07_balanced_tree`

@@ -18,6 +18,16 @@ proc pin_location {iterm} {
     return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# Use SLVT clock gates
+# The RTL's RVT ICGx1 took 46 ps at SS into its tree's root buffer, a third of a gated branch's
+# lead over the free registers. The SLVT ICGx2 has the same function and pins.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
 # Record the macros' clock pins
 # The macros would otherwise get a tree of their own that runs early against the flops, so
 # their clock pins leave the net now and return to leaf nets of the register tree below.
@@ -51,7 +61,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # Leaves gather up to 20 sinks within 30 um, so that a BUFx12f leaf keeps its slew on M5.
 # The non-default rule is assigned after timing repair, which stops on rules set by the tree.
 # The tree builder's delay buffers, which balance free branches against gated ones, overshot
-# by 100 to 150 ps on this design (640 ps insertion at SS), so they are left out.
+# by 100 to 150 ps on this design (640 ps insertion at SS), so they are left out, and the
+# branches are balanced below.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
     -no_insertion_delay -apply_ndr none
@@ -142,3 +153,207 @@ foreach entry $macro_clocks {
     puts [format "%s clock from %s beside %s, %.1f um from its nearest register" \
         [[$iterm getInst] getName] [$parent getName] [$best getName] $best_distance]
 }
+
+# Balance the gated branches against the free ones
+# The target is the mean latency at SS that the deepest gated trees reach from a buffer near
+# the root. Every gate, register leaf and macro that comes earlier gets delay cells, HB cells of
+# the tree's own threshold voltage, so that the balance holds at every corner.
+set clock_target 300
+set clock_tolerance 10
+set delay_cells {HB4xp67_ASAP7_75t_SL 48 HB2xp67_ASAP7_75t_SL 30 HB1xp67_ASAP7_75t_SL 19}
+
+# Return the late arrival of the rising clock edge at an instance pin, in ps
+proc clock_arrival {iterm} {
+    set vertex [lindex [[get_pins [$iterm getName]] vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} { error "no clock arrival at [$iterm getName]" }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+# Return the mean clock arrival over a list of pins
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms { set sum [expr {$sum + [clock_arrival $iterm]}] }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# Return the register clock pins below a net, through buffers
+proc register_pins_below {net} {
+    set pins {}
+    if {$net eq "NULL"} { return $pins }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend pins {*}[register_pins_below [[$inst findITerm Y] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Return 1 for the tree's dummy loads, whose outputs drive nothing
+proc dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 0 }
+    }
+    return 1
+}
+
+# Time the tree as built
+proc time_clock_tree {} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1
+}
+time_clock_tree
+
+# Find the latency of each gate of the core clock, from its clock pin to its registers
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[buffered_root [$clock_pin getNet]] ne "clk_core"} continue
+    set registers [register_pins_below [[$inst findITerm GCLK] getNet]]
+    lappend gates [list $inst [expr {[mean_arrival $registers] - [clock_arrival $clock_pin]}]]
+}
+
+# Give the gates of each leaf a buffer of their own, high enough up the tree
+# A gate and its own tree take as long as three or four tree levels, so on a leaf among 20
+# registers the gated registers came 90 to 190 ps after the free ones. The new buffer drives only
+# the gates, and it hangs on the lowest net above the leaf from which the gate with the deepest
+# tree still meets the target. The 25 ps are the new buffer's own delay.
+set gate_leaves {}
+foreach entry $gates {
+    lassign $entry gate latency
+    dict lappend gate_leaves [[$gate findITerm CLK] getNet] $entry
+}
+set gate_buffers {}
+dict for {net members} $gate_leaves {
+    set latency [tcl::mathfunc::max {*}[lmap entry $members { lindex $entry 1 }]]
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    while {[clock_arrival $input] + 25 + $latency > $clock_target} {
+        set driver [[[$input getNet] getFirstOutput] getInst]
+        if {[[$driver getMaster] getName] ne $clock_buffer || [$driver getName] eq "clk_core_trunk"} break
+        set input [$driver findITerm A]
+    }
+    lappend gate_buffers [list [$input getNet] [lmap entry $members { lindex $entry 0 }]]
+}
+set master [[ord::get_db] findMaster $clock_buffer]
+set index 0
+foreach entry $gate_buffers {
+    lassign $entry parent members
+    set buffer [odb::dbInst_create $block $master clkbuf_gates_$index]
+    set gate_net [odb::dbNet_create $block clknet_gates_$index]
+    $gate_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $gate_net
+    set sum_x 0
+    set sum_y 0
+    foreach gate $members {
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $gate_net
+        lassign [$gate getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    puts "clk_core: [llength $members] clock gates on [$buffer getName] from [$parent getName]"
+    incr index
+}
+
+# Remove tree buffers left driving nothing
+# The tree's dummy loads have no output net and stay.
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_buffer} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set removed 1
+    }
+}
+
+# Collect the sink groups of the core clock
+# A group is a gate, a macro, or the registers of one leaf. Its delay cells go in front of one
+# pin, and its arrival is the mean at its registers.
+set groups {}
+foreach entry $gates {
+    lassign $entry gate latency
+    set clock_pin [$gate findITerm CLK]
+    lappend groups [list $clock_pin [list $clock_pin] $latency]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_buffer} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [string match clkbuf_macro_* [$inst getName]] || [buffered_root $net] ne "clk_core"} continue
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $register_pins [$iterm getName]] && ![[$load getMaster] isBlock] && ![string match ICG* [[$load getMaster] getName]]} {
+            lappend registers $iterm
+        } elseif {![dummy_load $load]} {
+            incr others
+        }
+    }
+    if {[llength $registers] && $others} {
+        puts "clk_core: [$net getName] drives registers beside other loads and is left as it is"
+    } elseif {[llength $registers]} {
+        lappend groups [list [$inst findITerm A] $registers 0.0]
+    }
+}
+foreach entry $macro_clocks {
+    set buffer [[[lindex $entry 0] getNet] getFirstOutput]
+    lappend groups [list [[$buffer getInst] findITerm A] [list [lindex $entry 0]] 0.0]
+}
+
+# Pad each early group with delay cells, a few rounds, until all arrive within the tolerance
+set inserted 0
+for {set round 0} {$round < 6} {incr round} {
+    time_clock_tree
+    set late 0.0
+    set early {}
+    foreach group $groups {
+        lassign $group pin registers latency
+        set arrival [expr {[mean_arrival $registers] + $latency}]
+        if {$arrival > $late} {
+            set late $arrival
+            set latest [[$pin getInst] getName]
+        }
+        if {$arrival < $clock_target - $clock_tolerance} {
+            lappend early [list $pin [expr {$clock_target - $arrival}]]
+        }
+    }
+    puts [format "clk_core balance round %d: %d of %d groups early, latest %s at %.1f ps" \
+        $round [llength $early] [llength $groups] $latest $late]
+    if {![llength $early]} break
+    foreach entry $early {
+        lassign $entry pin gap
+        set inst [$pin getInst]
+        foreach {cell stage} $delay_cells {
+            while {$gap > $stage - $clock_tolerance} {
+                set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkdelay_$inserted]
+                set net [odb::dbNet_create $block clknet_delay_$inserted]
+                $net setSigType CLOCK
+                set upstream [$pin getNet]
+                $pin disconnect
+                [$delay findITerm A] connect $upstream
+                [$delay findITerm Y] connect $net
+                $pin connect $net
+                $delay setLocation {*}[$inst getLocation]
+                $delay setPlacementStatus PLACED
+                set gap [expr {$gap - $stage}]
+                incr inserted
+            }
+        }
+    }
+}
+puts "clk_core: $inserted delay cells"

@@ -8,7 +8,7 @@ route: $(BUILD_DIR)/7_route.odb
 finish: $(BUILD_DIR)/final.gds
 
 # Stage inputs, judged by content
-CTS_INPUTS    := $(BUILD_DIR)/4_place.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
+CTS_INPUTS    := $(BUILD_DIR)/4_place.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl flow/lib/scan_restitch.tcl flow/lib/scan_procs.tcl
 GROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/groute.tcl
 ROUTE_INPUTS  := $(BUILD_DIR)/6_groute.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/route.tcl
 FINISH_INPUTS := $(BUILD_DIR)/7_route.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/finish.tcl flow/lib/stream_gds.py flow/lib/layout_png.py

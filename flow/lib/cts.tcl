@@ -11,10 +11,13 @@ set_dont_use $dont_use_cells
 # The platform's clock estimate is 51 ohm/um, but the tree is routed on M5 to M7 (M5 has 19).
 set_wire_rc -clock -layer M5
 
-# Build the trees
+# Build and balance the trees
 source flow/$design/clock.tcl
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
+
+# Stitch the scan chains again by clock leaf
+source flow/lib/scan_restitch.tcl
 
 # Time the ports from the built tree
 # The constraints place each port budget at the registers' mean clock arrival, which exists only now.
@@ -35,18 +38,23 @@ detailed_placement
 check_placement -verbose
 
 # Route the trunk and the upper tree at double width and spacing
-# Leaf nets keep the default rule, because they drop to register pins among the cells on M1.
+# Only nets that fan out to other tree buffers take the rule. Leaf nets, the gates' own trees and
+# the delay cells' short nets keep the default rule, so that they can drop to the lower layers.
 create_ndr -name clock_double -spacing {*2} -width {*2}
+set upper 0
 foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} continue
-    set leaf 0
+    if {[buffered_root $net] eq ""} continue
     foreach load [$net getITerms] {
-        set master [[$load getInst] getMaster]
-        if {[$load isInputSignal] && ([$master isSequential] || [$master isBlock])} { set leaf 1 }
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq $clock_buffer} {
+            assign_ndr -ndr clock_double -net [$net getName]
+            incr upper
+            break
+        }
     }
-    if {!$leaf} { assign_ndr -ndr clock_double -net [$net getName] }
 }
+puts "clock_double rule on $upper upper tree nets"
 
 global_connect
 estimate_parasitics -placement
