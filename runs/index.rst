@@ -80,7 +80,7 @@ placement estimates. A dash means the stage was not reached.
      - 9,135
      - :doc:`r06_old_tree_on_17um`
    * - r07
-     - this commit
+     - 585eee3
      - clock tree, global route started
      - -63.7
      - -1,187.2
