@@ -391,11 +391,14 @@ Chain     Clock         Flops in the current placement
 7         ``clk_reg``   79 (``spf_reg_port`` and its synchronizers)
 ========  ============  ================================================
 
-The chains are stitched by location after global placement, at the start of
-detailed placement. The ``clk_core`` flops are cut into seven slices of equal
-count from west to east. Each chain runs north through the west half of its
-slice and back south through the east half, in serpentine strips of 5.4 um,
-because both of its ports are on the south edge. A flop whose data input
+The chains are first stitched by location at the start of detailed
+placement, so that placement and the early checks see complete chains.
+After the clock tree they are stitched again, before hold repair, with the
+flops grouped by clock leaf, so that consecutive flops share a leaf wherever
+possible and the shift paths need few hold buffers. The ``clk_core`` leaves
+are dealt to seven chains of equal count from west to east. Each chain runs
+north through the west half of its region and back south through the east
+half, because both of its ports are on the south edge. A flop whose data input
 comes from the other clock is not left at the end of a chain. ``SDFH`` has
 only a QN output, so every stage inverts and a chain of n flops returns its
 input inverted when n is odd. The lengths change with each placement, and the

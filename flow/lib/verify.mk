@@ -3,8 +3,8 @@
 .PHONY: scan-sim reset-sim
 
 # Shift a pattern through every chain of a stitched database
-# SCAN_DATABASE picks another database, for example the final one.
-SCAN_DATABASE ?= $(BUILD_DIR)/4_place.odb
+# SCAN_DATABASE picks another database stitched after the tree, for example 5_cts.odb.
+SCAN_DATABASE ?= $(BUILD_DIR)/final.odb
 scan-sim: $(SCAN_DATABASE)
 	@mkdir -p $(LOGS)
 	scripts/scan_shift_sim --database $(SCAN_DATABASE) --chains $(BUILD_DIR)/reports/scan_chains.txt \

@@ -16,24 +16,25 @@ in the channels between facing macros, the fragment banks in the south-east
 corner, and the logic band below the row.
 
 **Status: not signed off.** The design is placed and its clock tree is
-built, but it is not yet routed, so the routed database, the GDS and a whole
-`signoff run` are still to come. What is open is listed below and in
-`signoff/pending`.
+built and balanced, but global routing does not yet clear its overflow
+below the channel of lanes 6 and 7, where fragment bank 0 blocks the exit
+(run r07). The routed database, the GDS and a whole `signoff run` are still
+to come. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS (0.63 V, 100 C), setup | 909 ps, WNS >= 0 | WNS -29.9 ps, TNS -161.5 ps after placement | r05, 292283a |
-| | | WNS -26.7 ps, TNS -130.7 ps after the clock tree (12 um channels) | r03, 90d78ac |
-| Hold at FF | >= 0 | -66.8 ps after the clock tree, 8,624 hold buffers | r03, 90d78ac |
-| Core clock insertion | <= 350 ps | 375.3 ps at SS (open) | r03, 90d78ac |
-| Core clock skew | <= 80 ps | 188.7 ps at SS, 119.9 ps at FF (open) | r03, 90d78ac |
+| | | WNS -63.7 ps, TNS -1,187.2 ps after the clock tree, all on the hit port's output registers | r07, 585eee3 |
+| Hold at FF | >= 0 | -2.0 ps after the clock tree, 1,363 hold buffers | r07, 585eee3 |
+| Core clock insertion | <= 350 ps | 324.3 ps at SS, placement parasitics | r07, 585eee3 |
+| Core clock skew | <= 80 ps | 77.5 ps at SS, 52.5 ps at FF, placement parasitics | r07, 585eee3 |
 | SLVT share of cells | <= 25% | 1.7% after placement | r05, 292283a |
 | Outline and utilization | 2:1, 52% | core 354.8 x 177.4 um, 52.4% | r05, 292283a |
 | Cells | about 50,000 | about 41,800 at synthesis, 38,684 placed | r05, 292283a |
-| | | 49,311 after the tree, 17% of them hold buffers | r03, 90d78ac |
-| Signal layers | M1 to M7 | routing layers set to M2 to M7, not routed yet | |
+| | | 42,140 after the tree, SLVT 6.8% | r07, 585eee3 |
+| Signal layers | M1 to M7 | routing layers set to M2 to M7; global route overflows on M6 (317 in a probe) | r07, 585eee3 |
 | Static IR drop per rail | <= 2% | estimate on the floorplan grid: 1.03% VDD, 1.19% VSS | r05, 292283a |
 | Throughput (`bench_scan_bytes_per_cycle`) | >= 7.9 | 8.0 (70.4 Gb/s) | bench, 33f8edd |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | bench, 33f8edd |
