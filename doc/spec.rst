@@ -506,8 +506,9 @@ runs west to east.
   neighbouring pairs stand 1.08 um apart (1.04 to 1.09 um once snapped to the
   placement sites).
 * The two fragment banks stand on the south edge of the core and face each
-  other across a 12 um verify channel, with the east bank 16 um from the east
-  edge, beside the hit pins. Bank 0 is mirrored with its pins facing east.
+  other across a 12 um verify channel. The pair ends under the east edge of
+  lane 6, clear of the channel of lanes 6 and 7, and the hit queue sits
+  between it and the hit pins. Bank 0 is mirrored with its pins facing east.
 * Below the row, the logic band runs with the data. The input stage is
   placed in the west, the window network outputs and the candidate queue in
   the centre, the extractor east of the centre, the verify engines and the hit
@@ -609,8 +610,12 @@ the macro halos, so its rows were dropped (run r04). At 17 um each channel
 keeps 14.84 um of row. The row is 84 um
 tall and leaves a logic band of about 93 um below it. The fragment banks (84
 um tall, 45.4 um wide with their channel) stand in the south-east corner of
-that band, 16 um from the east edge, with about 9 um between them and the
-table row.
+that band, with about 9 um between them and the table row. At first the
+east bank stood 16 um from the east edge, which put bank 0 right under the
+channel of lanes 6 and 7. The 512 capture outputs of that channel then had
+only the 9 um gap and M6 over the bank to leave by, and global routing
+overflowed there (runs r06 and r07). The pair now ends under the east edge
+of lane 6, about 60 um from the east edge of the core.
 
 The core is at least 172 um tall, so that the banks fit under the table row
 with a 4 um gap. At 2:1 and 52% that floor is reached when the cells fall

@@ -89,3 +89,13 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 8,411
      - :doc:`r07_balanced_tree`
+   * - r08
+     - next commit after 483590f
+     - clock tree, global route probe
+     - 0.0
+     - 0.0
+     - 1.8 (FF)
+     - 202 on M6 (probe)
+     - \-
+     - 8,400
+     - :doc:`r08_banks_under_lane6`

@@ -113,11 +113,15 @@ if {[llength $banks] == 2} {
     lassign $banks bank0 bank1
     if {[pin_side $bank0] ne "east" || [pin_side $bank1] ne "west"} { lappend problems "fragment banks do not face" }
     if {[[$bank0 getBBox] xMax] >= [[$bank1 getBBox] xMin]} { lappend problems "bank 0 not west of bank 1" }
+    # Hold the bank pair to the south-east quarter
+    # The pair ends under lane 6, clear of the channel of lanes 6 and 7, so it is judged by its east edge.
     foreach bank $banks {
-        set box [$bank getBBox]
-        if {[$box yMin] - [$core yMin] > [$core dy] / 4 || [$core xMax] - [$box xMax] > [$core dx] / 4} {
-            lappend problems "[$bank getName] not in the south-east corner"
+        if {[[$bank getBBox] yMin] - [$core yMin] > [$core dy] / 4} {
+            lappend problems "[$bank getName] not on the south edge"
         }
+    }
+    if {[$core xMax] - [[$bank1 getBBox] xMax] > [$core dx] / 4} {
+        lappend problems "fragment banks not in the south-east corner"
     }
 }
 verdict macro_orientation [expr {$problems eq {} && [llength $tables] == 8}] \

@@ -55,9 +55,12 @@ foreach inst $tables {
 }
 
 # Place the fragment banks facing across the verify channel in the south-east corner
+# The banks end under the east edge of lane 6. A bank under a table channel left its capture
+# outputs a 9 um gap to leave by, and global routing overflowed there on M6.
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
-set bank1_x [snap [expr {$core_ux - $bank_east_gap - $bank_width}] $core_lx $site_width]
+set lane6_ux [ord::dbu_to_microns [[[lindex $tables 6] getBBox] xMax]]
+set bank1_x [snap [expr {$lane6_ux - [lindex $macro_halo 0] - $bank_width}] $core_lx $site_width]
 set bank0_x [snap [expr {$bank1_x - $bank_channel - $bank_width}] $core_lx $site_width]
 place_macro -macro_name [[lindex $banks 0] getName] -location [list $bank0_x $core_ly] -orientation MY
 place_macro -macro_name [[lindex $banks 1] getName] -location [list $bank1_x $core_ly] -orientation R0

@@ -63,7 +63,6 @@ set core_min_height 172.0
 set table_channel 17.0
 set table_back_gap 1.08
 set bank_channel 12.0
-set bank_east_gap 16.0
 set macro_halo {1.08 1.08}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

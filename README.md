@@ -8,39 +8,39 @@ sub-patterns of each flagged group exactly against the window, and returns
 one 64-bit record for every exact hit. It is built in ASAP7 with eight
 fakeram7_256x256 table macros and two fakeram_256x128 fragment banks.
 
-![Placement of r05](runs/r05_place.png)
+![Clock tree database of r08](runs/r08_cts.png)
 
-The picture is the placed design of run r05 (commit 292283a): the table row
-along the north edge in lane order, with the capture and staging registers
-in the channels between facing macros, the fragment banks in the south-east
-corner, and the logic band below the row.
+The picture is the design of run r08 after its clock tree (commit R8HASH):
+the table row along the north edge in lane order, with the capture and
+staging registers in the channels between facing macros, the fragment banks
+in the south-east corner with the hit queue beside the hit pins, and the
+logic band below the row.
 
 **Status: not signed off.** The design is placed and its clock tree is
-built and balanced, but global routing does not yet clear its overflow
-below the channel of lanes 6 and 7, where fragment bank 0 blocks the exit
-(run r07). The routed database, the GDS and a whole `signoff run` are still
+built and balanced, and setup and hold meet with placement parasitics
+(run r08). Global routing does not yet clear its overflow on M6 above the
+fragment banks, where the capture outputs of the east lanes pass. The routed database, the GDS and a whole `signoff run` are still
 to come. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), setup | 909 ps, WNS >= 0 | WNS -29.9 ps, TNS -161.5 ps after placement | r05, 292283a |
-| | | WNS -63.7 ps, TNS -1,187.2 ps after the clock tree, all on the hit port's output registers | r07, 585eee3 |
-| Hold at FF | >= 0 | -2.0 ps after the clock tree, 1,363 hold buffers | r07, 585eee3 |
-| Core clock insertion | <= 350 ps | 324.3 ps at SS, placement parasitics | r07, 585eee3 |
-| Core clock skew | <= 80 ps | 77.5 ps at SS, 52.5 ps at FF, placement parasitics | r07, 585eee3 |
-| SLVT share of cells | <= 25% | 1.7% after placement | r05, 292283a |
-| Outline and utilization | 2:1, 52% | core 354.8 x 177.4 um, 52.4% | r05, 292283a |
-| Cells | about 50,000 | about 41,800 at synthesis, 38,684 placed | r05, 292283a |
-| | | 42,140 after the tree, SLVT 6.8% | r07, 585eee3 |
-| Signal layers | M1 to M7 | routing layers set to M2 to M7; global route overflows on M6 (317 in a probe) | r07, 585eee3 |
+| Core clock at SS (0.63 V, 100 C), setup | 909 ps, WNS >= 0 | WNS -6.1 ps, TNS -6.3 ps after placement | r08, R8HASH |
+| | | WNS 0.0 ps, TNS 0.0 ps after the clock tree, placement parasitics | r08, R8HASH |
+| Hold at FF | >= 0 | +1.8 ps after the clock tree, 1,555 hold buffers | r08, R8HASH |
+| Core clock insertion | <= 350 ps | 322.8 ps at SS, placement parasitics | r08, R8HASH |
+| Core clock skew | <= 80 ps | 76.2 ps at SS, 50.5 ps at FF, placement parasitics | r08, R8HASH |
+| SLVT share of cells | <= 25% | 1.5% after placement, 6.4% after the tree | r08, R8HASH |
+| Outline and utilization | 2:1, 52% | core 354.8 x 177.4 um, 52% after placement | r08, R8HASH |
+| Cells | about 50,000 | about 41,800 at synthesis, 38,550 placed, 42,188 after the tree | r08, R8HASH |
+| Signal layers | M1 to M7 | routing layers set to M2 to M7; global route overflows on M6 (202 in a probe) | r08, R8HASH |
 | Static IR drop per rail | <= 2% | estimate on the floorplan grid: 1.03% VDD, 1.19% VSS | r05, 292283a |
 | Throughput (`bench_scan_bytes_per_cycle`) | >= 7.9 | 8.0 (70.4 Gb/s) | bench, 33f8edd |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | bench, 33f8edd |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | bench, 33f8edd |
 | DRC, LVS | clean | not run | |
-| Instances that the kit update bans | ECO under 15% | 7,324 (18.9%), almost all INVx1 | r05, 292283a |
+| Instances that the kit update bans | ECO under 15% | 7,567 (17.9%) after the tree, almost all INVx1 | r08, R8HASH |
 
 GROUPS is 32. At GROUPS = 16 the design synthesizes to about 30,300 cells,
 so 32 comes nearest to the planned 50,000.
