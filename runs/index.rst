@@ -90,7 +90,7 @@ placement estimates. A dash means the stage was not reached.
      - 8,411
      - :doc:`r07_balanced_tree`
    * - r08
-     - next commit after 483590f
+     - 87131ca
      - clock tree, global route probe
      - 0.0
      - 0.0

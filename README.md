@@ -10,7 +10,7 @@ fakeram7_256x256 table macros and two fakeram_256x128 fragment banks.
 
 ![Clock tree database of r08](runs/r08_cts.png)
 
-The picture is the design of run r08 after its clock tree (commit R8HASH):
+The picture is the design of run r08 after its clock tree (commit 87131ca):
 the table row along the north edge in lane order, with the capture and
 staging registers in the channels between facing macros, the fragment banks
 in the south-east corner with the hit queue beside the hit pins, and the
@@ -26,21 +26,21 @@ to come. What is open is listed below and in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), setup | 909 ps, WNS >= 0 | WNS -6.1 ps, TNS -6.3 ps after placement | r08, R8HASH |
-| | | WNS 0.0 ps, TNS 0.0 ps after the clock tree, placement parasitics | r08, R8HASH |
-| Hold at FF | >= 0 | +1.8 ps after the clock tree, 1,555 hold buffers | r08, R8HASH |
-| Core clock insertion | <= 350 ps | 322.8 ps at SS, placement parasitics | r08, R8HASH |
-| Core clock skew | <= 80 ps | 76.2 ps at SS, 50.5 ps at FF, placement parasitics | r08, R8HASH |
-| SLVT share of cells | <= 25% | 1.5% after placement, 6.4% after the tree | r08, R8HASH |
-| Outline and utilization | 2:1, 52% | core 354.8 x 177.4 um, 52% after placement | r08, R8HASH |
-| Cells | about 50,000 | about 41,800 at synthesis, 38,550 placed, 42,188 after the tree | r08, R8HASH |
-| Signal layers | M1 to M7 | routing layers set to M2 to M7; global route overflows on M6 (202 in a probe) | r08, R8HASH |
+| Core clock at SS (0.63 V, 100 C), setup | 909 ps, WNS >= 0 | WNS -6.1 ps, TNS -6.3 ps after placement | r08, 87131ca |
+| | | WNS 0.0 ps, TNS 0.0 ps after the clock tree, placement parasitics | r08, 87131ca |
+| Hold at FF | >= 0 | +1.8 ps after the clock tree, 1,555 hold buffers | r08, 87131ca |
+| Core clock insertion | <= 350 ps | 322.8 ps at SS, placement parasitics | r08, 87131ca |
+| Core clock skew | <= 80 ps | 76.2 ps at SS, 50.5 ps at FF, placement parasitics | r08, 87131ca |
+| SLVT share of cells | <= 25% | 1.5% after placement, 6.4% after the tree | r08, 87131ca |
+| Outline and utilization | 2:1, 52% | core 354.8 x 177.4 um, 52% after placement | r08, 87131ca |
+| Cells | about 50,000 | about 41,800 at synthesis, 38,550 placed, 42,188 after the tree | r08, 87131ca |
+| Signal layers | M1 to M7 | routing layers set to M2 to M7; global route overflows on M6 (202 in a probe) | r08, 87131ca |
 | Static IR drop per rail | <= 2% | estimate on the floorplan grid: 1.03% VDD, 1.19% VSS | r05, 292283a |
 | Throughput (`bench_scan_bytes_per_cycle`) | >= 7.9 | 8.0 (70.4 Gb/s) | bench, 33f8edd |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | bench, 33f8edd |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | bench, 33f8edd |
 | DRC, LVS | clean | not run | |
-| Instances that the kit update bans | ECO under 15% | 7,567 (17.9%) after the tree, almost all INVx1 | r08, R8HASH |
+| Instances that the kit update bans | ECO under 15% | 7,567 (17.9%) after the tree, almost all INVx1 | r08, 87131ca |
 
 GROUPS is 32. At GROUPS = 16 the design synthesizes to about 30,300 cells,
 so 32 comes nearest to the planned 50,000.
