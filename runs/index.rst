@@ -99,3 +99,13 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 8,400
      - :doc:`r08_banks_under_lane6`
+   * - r09
+     - R9HASH
+     - global route
+     - -53.5
+     - -784.0
+     - -1.6
+     - 0
+     - \-
+     - 8,400
+     - :doc:`r09_global_route`

@@ -13,6 +13,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
 set_global_routing_layer_adjustment M2-[lindex $signal_layers 1] 0.25
 
+# Derate M6 by 5% only
+# The grid's M5 to M8 via stacks already take a third of M6, and over the fragment banks M6 is
+# the one horizontal layer left to the east lanes' capture outputs. At 25% it overflowed there.
+set_global_routing_layer_adjustment M6 0.05
+
 # Route globally
 # The router fails on any overflow left after its congestion iterations.
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_groute_congestion.rpt -verbose

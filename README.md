@@ -17,9 +17,9 @@ in the south-east corner with the hit queue beside the hit pins, and the
 logic band below the row.
 
 **Status: not signed off.** The design is placed and its clock tree is
-built and balanced, and setup and hold meet with placement parasitics
-(run r08). Global routing does not yet clear its overflow on M6 above the
-fragment banks, where the capture outputs of the east lanes pass. The routed database, the GDS and a whole `signoff run` are still
+built and balanced, setup and hold meet with placement parasitics (run
+r08), and global routing finishes with no overflow (run r09). Detailed
+routing has not been run yet. The routed database, the GDS and a whole `signoff run` are still
 to come. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -34,7 +34,7 @@ to come. What is open is listed below and in `signoff/pending`.
 | SLVT share of cells | <= 25% | 1.5% after placement, 6.4% after the tree | r08, 87131ca |
 | Outline and utilization | 2:1, 52% | core 354.8 x 177.4 um, 52% after placement | r08, 87131ca |
 | Cells | about 50,000 | about 41,800 at synthesis, 38,550 placed, 42,188 after the tree | r08, 87131ca |
-| Signal layers | M1 to M7 | routing layers set to M2 to M7; global route overflows on M6 (202 in a probe) | r08, 87131ca |
+| Signal layers | M1 to M7 | global route on M2 to M7 with no overflow; WNS -53.5 ps on its parasitics | r09, R9HASH |
 | Static IR drop per rail | <= 2% | estimate on the floorplan grid: 1.03% VDD, 1.19% VSS | r05, 292283a |
 | Throughput (`bench_scan_bytes_per_cycle`) | >= 7.9 | 8.0 (70.4 Gb/s) | bench, 33f8edd |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | bench, 33f8edd |
