@@ -100,7 +100,7 @@ placement estimates. A dash means the stage was not reached.
      - 8,400
      - :doc:`r08_banks_under_lane6`
    * - r09
-     - R9HASH
+     - 3c7bfb5
      - global route
      - -53.5
      - -784.0

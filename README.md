@@ -34,7 +34,7 @@ to come. What is open is listed below and in `signoff/pending`.
 | SLVT share of cells | <= 25% | 1.5% after placement, 6.4% after the tree | r08, 87131ca |
 | Outline and utilization | 2:1, 52% | core 354.8 x 177.4 um, 52% after placement | r08, 87131ca |
 | Cells | about 50,000 | about 41,800 at synthesis, 38,550 placed, 42,188 after the tree | r08, 87131ca |
-| Signal layers | M1 to M7 | global route on M2 to M7 with no overflow; WNS -53.5 ps on its parasitics | r09, R9HASH |
+| Signal layers | M1 to M7 | global route on M2 to M7 with no overflow; WNS -53.5 ps on its parasitics | r09, 3c7bfb5 |
 | Static IR drop per rail | <= 2% | estimate on the floorplan grid: 1.03% VDD, 1.19% VSS | r05, 292283a |
 | Throughput (`bench_scan_bytes_per_cycle`) | >= 7.9 | 8.0 (70.4 Gb/s) | bench, 33f8edd |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | bench, 33f8edd |
