@@ -19,8 +19,9 @@ logic band below the row.
 **Status: not signed off.** The design is placed and its clock tree is
 built and balanced, setup and hold meet with placement parasitics (run
 r08), and global routing finishes with no overflow (run r09). Detailed
-routing has not been run yet. The routed database, the GDS and a whole `signoff run` are still
-to come. What is open is listed below and in `signoff/pending`.
+routing has not been run yet, so the routed database, the GDS and a whole
+`signoff run` are still to come. What is open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -55,7 +56,7 @@ from `signoff run signoff/amrum_spf.toml` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, mutants and lock checks, the flow through detailed placement, the early sign-off and the floorplan check |
+| `make ci` | The test command: lock, design, bench, mutant and coverage checks, the flow through detailed placement, the early sign-off and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement |
 | `make cts`, `make groute`, `make route`, `make finish` | Clock tree, global and detailed routing, final database, GDS and picture |
 | `make signoff` | Everything to GDS, then `signoff run` and the project's own checks |
