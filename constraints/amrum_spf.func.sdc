@@ -58,7 +58,9 @@ set_output_delay {*}$reg_edge -max 2000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_edge -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Bound the reset pins, which are asynchronous
-# Each pin clears its synchronizer at once and is released through it, so only a delay bound applies.
+# Both edges of each pin pass a two-flop synchronizer of its own clock, so only a delay bound applies. The input delay gives the first stage a clocked path, which the unconstrained-endpoint check needs, and the maximum delay replaces its setup check.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 

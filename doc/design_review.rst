@@ -40,7 +40,8 @@ to the architecture is reviewed in the same way and added here.
        ``hit_valid`` stayed high for one to three edges, and a stale
        ``reg_ack`` could answer the first request after ``rst_reg_n``.
      - high
-     - Reset synchronizers with asynchronous clear, off the chains.
+     - Reset synchronizers with asynchronous clear, off the chains (assertion
+       later synchronized as well, R12).
        ``in_ready``, ``hit_valid`` and ``reg_ack`` gated by a synchronizer
        output of their own domain (``in_ready`` and ``hit_valid`` each by a
        copy beside its pins). No ``reg_ack`` during core reset, and no new
@@ -106,3 +107,42 @@ to the architecture is reviewed in the same way and added here.
        closure.
      - ``make clock-report`` at first closure, ``scripts/cell_report.tcl``
        (banned instances) in the first full pass
+   * - R11
+     - FLOOD_LIMIT of 2. Unit A (context 5) has candidates at offsets 24 and
+       320 and none in its last beat, and unit B (context 5) has one at 480.
+       A counter in the extractor sees only queue entries, which carry no
+       unit bounds, so it counts one unit of three and sets FLOOD. A unit
+       without candidates never sets LAST_UNIT_CANDIDATES to 0.
+     - high
+     - Already met by the design. Candidates are counted per accepted beat in
+       the count stage of ``spf_cand_queue``, before beats without candidates
+       are dropped, and every count carries ``in_sop`` and ``in_eop`` to
+       ``spf_regs``.
+     - ``+test=flood``, phase with two units of one context and a unit
+       without candidates
+   * - R12
+     - ``rst_core_n`` alone falls mid-cycle while ``hit_valid`` is high. An
+       asynchronously cleared synchronizer dropped ``hit_valid`` (and
+       ``in_ready``) at once, possibly inside the setup window of a neighbour
+       that is not in reset. Static timing does not see it, because the reset
+       pins carry only a maximum delay.
+     - high
+     - Both edges of each reset pin pass the two-flop synchronizer, so the
+       port gates and the synchronous resets act from clock edges only. A
+       minimum reset pulse of 15 ns (three ``clk_reg`` cycles) lets every
+       synchronizer, including the register port's view of the core reset,
+       see it.
+     - Bench assertion in every run that ``in_ready``, ``hit_valid`` and
+       ``reg_ack`` change only at an edge of their clock, ``+test=core_reset
+       +seed=1``, ``+test=core_reset +seed=2``, ``+test=reg_reset``
+   * - R13
+     - Row 0x41 of lane 3 is read with ENABLE at 0, then ENABLE is set and
+       traffic resumes before ROW_RESULT is read. Every beat reloads the
+       lane's capture registers, so each word came from a row chosen by
+       payload bytes and the table looked corrupt.
+     - medium
+     - ROW_RESULT holds the row from a read command until CTRL is written
+       with ENABLE set, the next row command or a core reset, and reads 0
+       otherwise.
+     - ``+test=registers``, phase that reads ROW_RESULT after scanning, after
+       a write command and after a core reset

@@ -36,8 +36,8 @@ Ports
      - in
      - south
      - async
-     - Core reset, active low, asserted asynchronously, released through a
-       synchronizer
+     - Core reset, active low, may change at any time; asserted and
+       released through synchronizers, low for at least 15 ns
    * - ``clk_reg``
      - 1
      - in
@@ -176,7 +176,9 @@ Ports
 from registers. ``in_ready`` and ``hit_valid`` are each gated by a reset
 synchronizer of ``rst_core_n`` placed beside their pins, and ``reg_ack`` by
 the synchronizer of ``rst_reg_n``, so no transfer completes while the reset
-of its domain is asserted.
+of its domain is in effect. The synchronizers change only on an edge of their
+clock, so these outputs change only after a rising edge of their clock, as
+any other registered output, however the reset pins move.
 
 The port timing is given at the slow corner, relative to the mean arrival of
 the port's clock at the block's registers. The minimum delay is 0 for every
@@ -431,10 +433,13 @@ read.
 A read of ROW_DATA returns the staging word as written. At ``GROUPS`` = 16,
 bits 31..16 of words 4 to 7 read 0.
 
-ROW_RESULT keeps the row until the next read command, or until the next beat
-(for a table read) or candidate (for a fragment read) passes the lane or bank
-that was read, because scanning reuses the capture registers. Read ROW_RESULT
-before you set CTRL.ENABLE again.
+ROW_RESULT holds the row from the completion of a read command until CTRL is
+written with ENABLE set, until the next row command that runs (an ignored
+command leaves it), or until a core reset.
+Outside that window every word of ROW_RESULT reads 0, because scanning
+reloads the capture registers that hold the row and the value would otherwise
+come from rows chosen by payload bytes. Read ROW_RESULT before you set
+CTRL.ENABLE again.
 
 To build a table row for a group, set bit g of word p in row r when byte value
 r at position p is accepted by some member of group g. A position outside a
@@ -445,7 +450,11 @@ Candidate counts and FLOOD
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The candidates of a beat are its candidate (window, group) pairs, from 0 to 8
-x ``GROUPS``. Beats are counted in stream order.
+x ``GROUPS``. Every accepted beat of a unit is counted in stream order,
+including beats without candidates, so ``in_sop`` and ``in_eop`` bound the
+units even when no candidate marks them. A unit without candidates sets
+LAST_UNIT_CANDIDATES to 0, and two units of the same context are never
+counted as one.
 
 * UNIT_CANDIDATES adds the candidates of every beat of the open unit.
 * A beat with ``in_sop`` while a unit is open moves the old unit's count to
@@ -521,11 +530,23 @@ or unit.
 Resets
 ------
 
-Each reset pin is asserted asynchronously and released through a synchronizer
-of its own clock, two edges after the pin rises. After a reset releases, the
-first access you offer in the next cycle (a beat or a register request) is
-taken normally. A beat waits for ``in_ready``, which after ``rst_core_n``
-stays low until you set CTRL.ENABLE again.
+A reset pin may fall and rise at any time. Both edges pass through a
+two-stage synchronizer of the pin's clock, so a reset takes effect just
+after the second rising edge of that clock after the pin falls (the third,
+when the first stage samples the fall late) and ends just after the second
+rising edge after the pin rises. Transfers on the ports of that domain
+complete normally up to and including the edge at which the reset takes
+effect, and none completes at a later edge while it is in effect. The logic
+of the domain is reset synchronously from the next edge on. ``in_ready``,
+``hit_valid`` and ``reg_ack`` therefore change only just after a clock edge.
+Hold each pin low for at least 15 ns, three ``clk_reg`` cycles, so that its
+own synchronizers and the register port's view of the core reset (a
+synchronizer on ``clk_reg``) all see it. A shorter pulse may be missed by
+either and leaves the block in an undefined state.
+
+After a reset ends, the first access you offer in the next cycle (a beat or a
+register request) is taken normally. A beat waits for ``in_ready``, which
+after ``rst_core_n`` stays low until you set CTRL.ENABLE again.
 
 ``rst_core_n`` alone empties every queue and pipeline, withdraws
 ``hit_valid``, closes the open unit, and returns CTRL, STATUS, FLOOD_LIMIT,
@@ -538,4 +559,4 @@ The core is not reset, and scanning continues. The port starts no new request
 until the core has dropped the acknowledge of the access it was holding.
 
 ``scan_mode`` must be 0 in functional use. When it is 1, each reset pin acts
-directly on its domain.
+directly on its domain, bypassing its synchronizers.

@@ -195,7 +195,7 @@ module ``amrum_spf``.
    * - ``spf_reset_sync``
      - ``u_core_reset_sync``, ``u_in_reset_sync``, ``u_hit_reset_sync``,
        ``u_reg_reset_sync``
-     - Reset synchronizer with asynchronous assertion
+     - Reset synchronizer, both edges synchronized
    * - ``spf_clock_gate``
      - ``u_gate``, ``u_*_gate`` in each unit
      - Wrapper of ``ICGx1_ASAP7_75t_R``
@@ -290,13 +290,18 @@ port. The port holds the request in ``clk_reg`` registers and crosses into
 
 ``spf_regs`` sees the request two core edges after it arrives. An access then
 takes three core cycles. On the edge that takes the access, every address
-and command select is decoded from the held fields and registered, and the
-word index is loaded into the copy of each lane and bank that answers the
-read. There are ten copies (``read_index`` is 10 x 3 bits), each placed beside
-its channel, so no index net crosses the die and the wide word buses feed no
-decode logic. The selected words return within one cycle and are registered
-in ``spf_regs`` on every edge, without an enable. The answer is loaded into
-the held read data on the third edge after that, with the acknowledge. A
+and command select is decoded from the held fields and registered, and a
+one-hot word select is loaded into the copy of each lane and bank that answers
+the read. There are ten copies (``read_select`` is 10 x 8 bits), each placed
+beside its channel, so no select net crosses the die, each bit drives only
+the words of one channel, and the wide word buses feed no decode logic. Each channel registers its selected word beside it on the
+next edge, and ``spf_regs`` registers the words that return on every edge,
+without an enable, so the word select and the wire across the die each have a
+cycle of their own and need no timing exception. The answer is loaded into
+the held read data on the third edge after the access is taken, with the
+acknowledge. ROW_RESULT words are ANDed with a flag (``result_held``) that a
+read command sets and that a write of CTRL with ENABLE set, any other row
+command or a core reset clears. A
 ROW_CMD write takes ten cycles, which covers the row operation, the capture in
 every channel and two cycles of staging hold after the write strobe. The
 acknowledge returns through two ``clk_reg`` flops, and ``reg_ack`` follows one
@@ -320,7 +325,8 @@ The row staging (ROW_DATA) is held beside every macro, in each lane and in
 each bank, and loaded over a 32-bit word bus to avoid a 256-bit bus across the
 die. A write command writes all copies from their own staging in the same
 cycle. A read leaves the row in the capture registers of the lane or bank that
-was read, and ``spf_regs`` reads it back over the same word bus. ROW_DATA
+was read, and ``spf_regs`` reads it back over the same word bus. Scanning
+reloads those registers, so ROW_RESULT reads 0 once ENABLE is set again. ROW_DATA
 reads return the staging of bank 0 for words 0 to 3 and of lane 0 for words 4
 to 7.
 
@@ -334,12 +340,28 @@ register, so a row command runs exactly when a read of STATUS would show IDLE.
 Resets and modes
 ----------------
 
-Each reset pin drives a ``spf_reset_sync``, whose two flip-flops have
-asynchronous clear and are kept off the scan chains. Its output asserts as
-soon as the pin falls and releases two edges of its own clock after the pin
-rises. ``reg_ack`` is ANDed with the output of ``u_reg_reset_sync``, so no
-handshake completes while its reset is asserted, even in the edges before the
-synchronous resets take effect.
+Each reset pin drives a ``spf_reset_sync``, two plain flip-flops in series
+on the pin's clock, kept off the scan chains. Both edges of the pin pass
+through them, so the output falls just after the second rising edge after
+the pin falls and rises just after the second rising edge after the pin
+rises, and it changes only on a clock edge. ``reg_ack`` is ANDed with the
+output of ``u_reg_reset_sync``, and ``in_ready`` and ``hit_valid`` with their
+copies of the core synchronizer (below), so each port output falls in the
+same cycle in which the synchronizer asserts, one edge before the synchronous
+resets of the logic take effect, and never inside a neighbour's setup window.
+A transfer at the edge on which the synchronizer asserts still completes, and
+its beat, record or access is then dropped or carried out again by the rules
+of the interface document, section Resets. A pin that fell asynchronously
+straight into the gates, as in an asynchronously cleared synchronizer, could
+drop ``in_ready`` or ``hit_valid`` inside the setup window of a neighbour that
+is not in reset, and static timing would not see it, since the reset pins
+carry only a maximum delay.
+
+The interface document asks for each reset pin to stay low for at least
+15 ns (three ``clk_reg`` cycles). That covers two edges of the pin's own
+synchronizer and two edges of ``clk_reg`` for the register port's
+``spf_sync`` of the core reset, so the port always sees a core reset and
+never takes ``core_rdata`` from an access that the core carries out again.
 
 ``rst_core_n`` drives three synchronizers on ``clk_core``.
 ``u_core_reset_sync`` resets the core logic. ``u_in_reset_sync`` and

@@ -45,6 +45,8 @@ OP_SCAN_MODE = 0x2E
 OP_CORE_RESET = 0x30
 OP_REG_RESET = 0x31
 OP_RESET_PIN = 0x32
+OP_REG_RESET_AT_ACK = 0x33
+OP_CORE_RESET_READY = 0x34
 
 HIT_READY_HIGH = 0
 HIT_READY_LOW = 1
@@ -55,9 +57,19 @@ HIT_READY_BURSTS = 3
 ACCESS_NS = 45.0
 CYCLE_NS = 0.909
 
+# clock periods and the shortest reset pulse
+CORE_PERIOD_PS = 909
+REG_PERIOD_PS = 5000
+RESET_MIN_PS = 15000
+
 
 def row_command(op, row, select=0):
     return (op << 12) | ((select & 0x7) << 8) | (row & 0xFF)
+
+
+# Lengthen short reset holds, because the Amrum-SPF interface, section Resets, asks for a pin low for 15 ns or more.
+def reset_hold(hold, assert_ps, release_ps, period_ps):
+    return max(hold, -(-(RESET_MIN_PS + assert_ps - release_ps) // period_ps))
 
 
 def filler(rng, length, alphabet):
@@ -126,6 +138,15 @@ class Case:
         self.op(OP_READ, addr, expect & mask, mask)
         self.accesses += 1
 
+    def write_background(self, addr, value):
+        self.op(OP_WRITE_BACKGROUND, addr, value)
+        self.model.reg_write(addr, value, idle=not self.busy)
+        self.accesses += 1
+
+    def read_background(self, addr):
+        self.op(OP_READ_BACKGROUND, addr, self.model.reg_read(addr), MASK32, 1)
+        self.accesses += 1
+
     def poll(self, addr, expect, mask):
         self.op(OP_POLL, addr, expect, mask)
         self.accesses += 4
@@ -134,8 +155,9 @@ class Case:
         """low is a percentage in the random mode and a count of cycles in the burst mode."""
         self.op(OP_HIT_READY, mode, low, burst)
 
-    def gaps(self, percent):
-        self.op(OP_GAPS, percent)
+    def gaps(self, percent, spacing=0):
+        """Random gaps in percent, or with spacing a beat taken every spacing cycles."""
+        self.op(OP_GAPS, percent, spacing)
 
     # memories
     def stage(self, words):
@@ -228,11 +250,12 @@ class Case:
         self.read(ADDR_FLOOD_CONTEXT, mask=0xFFF)
 
     def core_reset(self, next_beats, assert_ps, release_ps, hold_cycles, after_writes=(),
-                   staging_check=True):
-        """Reset the core mid-stream; next_beats follow the release."""
+                   staging_check=True, ready=False):
+        """Reset the core mid-stream; next_beats follow the release; ready raises hit_ready with the pin."""
+        hold_cycles = reset_hold(hold_cycles, assert_ps, release_ps, CORE_PERIOD_PS)
         post_index = len(self.beats)
         post_hit = len(self.hits)
-        self.op(OP_CORE_RESET, post_index, post_hit, post_index + len(next_beats),
+        self.op(OP_CORE_RESET_READY if ready else OP_CORE_RESET, post_index, post_hit, post_index + len(next_beats),
                 (hold_cycles << 24) | (release_ps << 12) | assert_ps)
         self.op(OP_WAIT_REGISTER)
         self.model.core_reset()
@@ -548,6 +571,28 @@ def flood():
     case.cycles += 8000
     case.hit_ready(HIT_READY_HIGH)
     case.idle_check()
+
+    # count units whose first and last beats hold no candidate
+    case.phase("quiet edges")
+
+    # place eight group 31 bytes up to each end offset, which gives one candidate there
+    def quiet_unit(beats, ends):
+        payload = [ord(".")] * (8 * beats)
+        for end in ends:
+            payload[end - 7:end + 1] = [0xE5] * 8
+        return split_beats(payload, 5)
+
+    case.write(ADDR_STATUS, STATUS_FLOOD)
+    case.write(ADDR_FLOOD_LIMIT, 2)
+    case.write(ADDR_MAX_UNIT_CANDIDATES, 0)
+    before = case.model.candidates
+    case.send(quiet_unit(42, [24, 320]) + quiet_unit(64, [480]))
+    assert case.model.candidates - before == 3
+    assert (case.model.flood, case.model.last_count, case.model.max_count) == (0, 1, 2)
+    case.idle_check()
+    case.send(quiet_unit(3, []))
+    assert case.model.last_count == 0
+    case.idle_check()
     case.finish()
 
 
@@ -569,18 +614,23 @@ def core_reset(seed):
     case.gaps(10)
     case.hit_ready(HIT_READY_RANDOM, 40)
 
+    # assert and release offsets, hold, access in flight, records stalled until the pin falls
     if seed == 1:
-        resets = [(37, 400, 4, "read"), (455, 120, 20, "read"), (871, 700, 1, "write")]
+        resets = [(37, 400, 4, "read", False), (455, 120, 20, "read", True), (871, 700, 1, "write", False)]
     else:
-        resets = [(120, 880, 9, "write"), (300, 37, 3, "read"), (640, 455, 40, "read"), (808, 250, 2, "read")]
+        resets = [(120, 880, 9, "write", False), (300, 37, 3, "read", False), (640, 455, 40, "read", True),
+                  (808, 250, 2, "read", False)]
 
     segment = random_units(case, library, 25, 6, alphabet=alphabet, density=6)
     case.phase("segment 0")
     case.send(segment, wait=False)
-    for number, (assert_ps, release_ps, hold, access) in enumerate(resets):
+    for number, (assert_ps, release_ps, hold, access, ready) in enumerate(resets):
         case.phase("core reset %d" % (number + 1))
         case.op(OP_WAIT_BEATS, len(case.beats) - len(segment) + rng.randrange(len(segment) // 3, len(segment) // 2))
         case.op(OP_WAIT_TRAFFIC)
+        if ready:
+            case.hit_ready(HIT_READY_LOW)
+            case.op(OP_WAIT_CYCLES, 60)
         if access == "read":
             case.op(OP_READ_BACKGROUND, ADDR_ID, case.model.reg_read(ADDR_ID), MASK32, 1)
         else:
@@ -589,7 +639,9 @@ def core_reset(seed):
         case.accesses += 1
         segment = random_units(case, library, 25, 6, alphabet=alphabet, density=6)
         limit = case.flood_limit_for(segment, after_core_reset=True)
-        case.core_reset(segment, assert_ps, release_ps, hold, after_writes=[(ADDR_FLOOD_LIMIT, limit)])
+        case.core_reset(segment, assert_ps, release_ps, hold, after_writes=[(ADDR_FLOOD_LIMIT, limit)], ready=ready)
+        if ready:
+            case.hit_ready(HIT_READY_RANDOM, 40)
     case.phase("last segment")
     case.op(OP_WAIT_SENT)
     case.hit_ready(HIT_READY_HIGH)
@@ -602,7 +654,7 @@ def core_reset(seed):
         case.op(OP_SCAN_MODE, 1)
         case.op(OP_WAIT_CYCLES, 4)
         case.op(OP_RESET_PIN, 0, 0)
-        case.op(OP_WAIT_CYCLES, 6)
+        case.op(OP_WAIT_CYCLES, reset_hold(6, 0, 0, CORE_PERIOD_PS))
         case.op(OP_RESET_PIN, 0, 1)
         case.op(OP_WAIT_CYCLES, 4)
         case.model.core_reset()
@@ -639,6 +691,7 @@ def reg_reset():
     case.phase("stream")
     case.send(beats, wait=False)
 
+    # edges to wait (None for the acknowledge cycle), offsets, hold, cut access, first access
     resets = [
         (0, 300, 1700, 2, ("read", ADDR_ID), (ADDR_CTRL, None)),
         (1, 4200, 2300, 5, ("write", ADDR_FLOOD_LIMIT), (ADDR_FLOOD_LIMIT, None)),
@@ -648,6 +701,7 @@ def reg_reset():
         (1, 300, 900, 2, ("read", ADDR_ID), (ADDR_CTRL, None)),
         (0, 1200, 2000, 3, ("write", ADDR_FLOOD_LIMIT), (ADDR_ID, None)),
         (1, 800, 4000, 1, ("read", ADDR_CTRL), (ADDR_FLOOD_LIMIT, None)),
+        (None, 2500, 1000, 3, ("read", ADDR_FLOOD_LIMIT), (ADDR_CTRL, None)),
     ]
     for number, (wait, assert_ps, release_ps, hold, cut, first) in enumerate(resets):
         case.phase("reg reset %d" % (number + 1))
@@ -658,7 +712,11 @@ def reg_reset():
         else:
             case.op(OP_WRITE_BACKGROUND, addr, case.model.reg_read(addr))
         case.accesses += 1
-        case.op(OP_REG_RESET, wait, assert_ps, release_ps, hold)
+        hold = reset_hold(hold, assert_ps, release_ps, REG_PERIOD_PS)
+        if wait is None:
+            case.op(OP_REG_RESET_AT_ACK, 0, assert_ps, release_ps, hold)
+        else:
+            case.op(OP_REG_RESET, wait, assert_ps, release_ps, hold)
         addr, expect = first
         case.read(addr, expect)
         case.op(OP_WAIT_REGISTER)
@@ -673,8 +731,19 @@ def reg_reset():
     row = library[0].bytes[7]
     case.op(OP_WRITE_BACKGROUND, ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 3))
     case.accesses += 1
-    case.op(OP_REG_RESET, 0, 2500, 1500, 2)
+    case.op(OP_REG_RESET, 0, 2500, 1500, reset_hold(2, 2500, 1500, REG_PERIOD_PS))
     case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 3))
+    for p in range(8):
+        case.read(ADDR_ROW_RESULT + p)
+
+    # offer a row command just after the pin falls, so that the port starts it and the reset withdraws it mid-command
+    case.phase("reg reset late")
+    case.op(OP_RESET_PIN, 1, 0)
+    case.op(OP_WRITE_BACKGROUND, ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 4))
+    case.accesses += 1
+    case.op(OP_WAIT_CYCLES, reset_hold(0, CORE_PERIOD_PS, 0, CORE_PERIOD_PS))
+    case.op(OP_RESET_PIN, 1, 1)
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 4))
     for p in range(8):
         case.read(ADDR_ROW_RESULT + p)
     case.read(ADDR_STATUS, mask=0xF)
@@ -712,6 +781,22 @@ def registers():
         case.write(ADDR_ROW_DATA + index, 0x01010101 << (index % 4) ^ (0xFFFF0000 if index > 3 else 0))
     for index in range(8):
         case.read(ADDR_ROW_DATA + index)
+
+    # queue accesses so that reg_req stays high from one to the next
+    case.phase("back to back")
+    for number in range(16):
+        value = 0x1234567 * (number + 1) & MASK32
+        case.op(OP_WAIT_CYCLES, case.rng.randrange(1, 40))
+        case.write_background(ADDR_FLOOD_LIMIT, value)
+        case.read_background(ADDR_FLOOD_LIMIT)
+        case.write_background(ADDR_ROW_DATA + number % 8, ~value & MASK32)
+        case.read_background(ADDR_ID)
+        case.read_background(ADDR_ROW_DATA + number % 8)
+        case.write_background(ADDR_MAX_UNIT_CANDIDATES, value >> number)
+        case.read_background(ADDR_MAX_UNIT_CANDIDATES)
+        case.op(OP_WAIT_REGISTER)
+    case.write(ADDR_FLOOD_LIMIT, MASK32)
+    case.write(ADDR_MAX_UNIT_CANDIDATES, 0)
 
     # known sub-patterns in the position-major layout
     patterns = [
@@ -837,6 +922,89 @@ def registers():
     case.write(ADDR_ROW_RESULT + 1, 0x0BADF00D)
     case.read(ADDR_ROW_RESULT + 1)
     case.read(ADDR_STATUS, mask=0xF)
+
+    # hold ROW_RESULT from a read command until ENABLE is set, another command runs or the core resets
+    case.phase("result held")
+
+    def read_result(expected):
+        for p in range(8):
+            assert case.model.reg_read(ADDR_ROW_RESULT + p) == expected[p]
+            case.read(ADDR_ROW_RESULT + p)
+
+    row = 0x41
+    words = [table[row][p] | (0x01000100 << p) for p in range(8)]
+    case.stage(words)
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_WRITE, row))
+    read_result([0] * 8)
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 3))
+    read_result(words)
+    case.write(ADDR_CTRL, 0)
+    read_result(words)
+    case.write(ADDR_CTRL, 1)
+    read_result([0] * 8)
+    case.send(split_beats(list(b"position.grouping.vector31.bit.zero"), 0x0C1))
+    case.idle_check()
+    case.write(ADDR_CTRL, 0)
+    read_result([0] * 8)
+
+    # a table write after a read
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 3))
+    read_result(words)
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_WRITE, row))
+    read_result([0] * 8)
+
+    # a fragment read, then ENABLE
+    case.write(ADDR_ROW_CMD, row_command(OP_FRAGMENT_READ, frag_row, 1))
+    read_result(fragment_words(case.model.fragments[1][frag_row]) + [0] * 4)
+    case.write(ADDR_CTRL, 1)
+    case.write(ADDR_CTRL, 0)
+    read_result([0] * 8)
+
+    # a core reset after a read
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 6))
+    read_result(words)
+    case.op(OP_RESET_PIN, 0, 0)
+    case.op(OP_WAIT_CYCLES, reset_hold(0, 0, 0, CORE_PERIOD_PS))
+    case.op(OP_RESET_PIN, 0, 1)
+    case.op(OP_WAIT_CYCLES, 4)
+    case.model.core_reset()
+    read_result([0] * 8)
+    case.reset_values()
+    for index in range(8):
+        case.read(ADDR_ROW_DATA + index)
+
+    # poll STATUS at random times while beats without candidates arrive every ten cycles
+    # A beat stays inside for the twelve cycles up to its counter update, so IDLE must read 0 throughout, also in the
+    # first cycles of each beat, when only the input stage holds it.
+    case.phase("spaced beats")
+    case.write(ADDR_CTRL, 1)
+    case.gaps(0, 10)
+    case.send(split_beats([ord(".")] * (8 * 300), 0x0D1), wait=False)
+    for _ in range(40):
+        case.op(OP_WAIT_CYCLES, case.rng.randrange(12))
+        case.read(ADDR_STATUS, 0, STATUS_IDLE)
+    case.op(OP_WAIT_SENT)
+    case.gaps(0)
+    case.idle_check()
+
+    # read a row of ones and a row of zeros back from every lane and bank
+    case.phase("every bit")
+    case.write(ADDR_CTRL, 0)
+    for row, value in ((0x00, MASK32), (0x01, 0)):
+        case.stage([value] * 8)
+        case.write(ADDR_ROW_CMD, row_command(OP_TABLE_WRITE, row))
+        for lane in range(8):
+            case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, lane))
+            for p in range(8):
+                case.read(ADDR_ROW_RESULT + p)
+    for frag_row, value in ((2 * 8 + 6, (1 << 89) - 1), (2 * 8 + 7, 0)):
+        case.stage(fragment_words(value))
+        for bank in range(2):
+            case.write(ADDR_ROW_CMD, row_command(OP_FRAGMENT_WRITE, frag_row, bank))
+        for bank in range(2):
+            case.write(ADDR_ROW_CMD, row_command(OP_FRAGMENT_READ, frag_row, bank))
+            for w in range(8):
+                case.read(ADDR_ROW_RESULT + w)
     case.finish()
 
 

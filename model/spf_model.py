@@ -125,7 +125,7 @@ class SpfModel:
         self.table = [[0] * 8 for _ in range(256)]
         self.fragments = [[0] * 256, [0] * 256]
         self.staging = [None] * 8
-        self.result = [None] * 8
+        self.result = [0] * 8
         self.records = []
         self.candidates = 0
         self.candidate_groups = set()
@@ -148,6 +148,7 @@ class SpfModel:
         self.unit_beat = 0
         self.previous = None
         self.carry_ones = False
+        self.result_held = False
 
     # memories
     def table_write(self, row, vectors):
@@ -192,13 +193,15 @@ class SpfModel:
         if ADDR_ROW_DATA <= addr < ADDR_ROW_DATA + 8:
             return self.staging[addr - ADDR_ROW_DATA]
         if ADDR_ROW_RESULT <= addr < ADDR_ROW_RESULT + 8:
-            return self.result[addr - ADDR_ROW_RESULT]
+            return self.result[addr - ADDR_ROW_RESULT] if self.result_held else 0
         return 0
 
     def reg_write(self, addr, value, idle=True):
         value &= MASK32
         if addr == ADDR_CTRL:
             self.enable = value & 1
+            if self.enable:
+                self.result_held = False
         elif addr == ADDR_STATUS:
             if value & STATUS_FLOOD:
                 self.flood = 0
@@ -225,6 +228,7 @@ class SpfModel:
         if op in (OP_FRAGMENT_WRITE, OP_FRAGMENT_READ) and select > 1:
             self.cmd_error = 1
             return
+        self.result_held = op in (OP_TABLE_READ, OP_FRAGMENT_READ)
         if op == OP_TABLE_WRITE:
             assert None not in self.staging, "staging not written"
             self.table_write(row, self.staging)
@@ -328,7 +332,6 @@ class SpfModel:
             self.previous = beat
 
         self.carry_ones = False
-        self.result = [None] * 8
         self.records.extend(records)
         return records
 

@@ -123,7 +123,7 @@ module amrum_spf #(
   logic          staging_write;
   logic [2:0]    staging_index;
   logic [31:0]   staging_data;
-  logic [29:0]   read_index;
+  logic [79:0]   read_select;
   logic          table_write;
   logic [255:0]  lane_staging_word;
   logic [255:0]  lane_result_word;
@@ -157,7 +157,7 @@ module amrum_spf #(
       .staging_write (staging_write),
       .staging_index (staging_index),
       .staging_data  (staging_data),
-      .read_index    (read_index[lane*3 +: 3]),
+      .read_select   (read_select[lane*8 +: 8]),
       .staging_word  (lane_staging_word[lane*32 +: 32]),
       .result_word   (lane_result_word[lane*32 +: 32]),
       .busy          (lane_busy[lane]),
@@ -352,7 +352,7 @@ module amrum_spf #(
       .staging_write (staging_write),
       .staging_index (staging_index),
       .staging_data  (staging_data),
-      .read_index    (read_index[(8 + bank)*3 +: 3]),
+      .read_select   (read_select[(8 + bank)*8 +: 8]),
       .staging_word  (bank_staging_word[bank*32 +: 32]),
       .result_word   (bank_result_word[bank*32 +: 32]),
       .busy          (verify_busy[bank]),
@@ -443,7 +443,7 @@ module amrum_spf #(
     .staging_write     (staging_write),
     .staging_index     (staging_index),
     .staging_data      (staging_data),
-    .read_index        (read_index),
+    .read_select       (read_select),
     .lane_staging_word (lane_staging_word),
     .lane_result_word  (lane_result_word),
     .bank_staging_word (bank_staging_word),

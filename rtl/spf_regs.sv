@@ -26,7 +26,7 @@ module spf_regs #(
   output logic         staging_write,
   output       [2:0]   staging_index,
   output       [31:0]  staging_data,
-  output       [10*3-1:0] read_index,
+  output       [10*8-1:0] read_select,
   // ROW_DATA reads back lane 0 and bank 0, which hold every staging word between them
   /* verilator lint_off UNUSEDSIGNAL */
   input        [8*32-1:0] lane_staging_word,
@@ -56,7 +56,7 @@ module spf_regs #(
   logic        access_we;
   logic [31:0] access_wdata;
   logic [2:0]  write_index;
-  logic [2:0]  channel_index [10];
+  logic [7:0]  channel_select [10];
   logic [7:0]  local_select;
   logic        data_from_bank;
   logic        data_from_lane;
@@ -111,6 +111,7 @@ module spf_regs #(
   logic [31:0] read_local;
   logic [31:0] read_staging;
   logic [31:0] read_result;
+  logic        result_held;
 
   // Synchronize the request
   spf_sync u_request_sync (
@@ -193,16 +194,16 @@ module spf_regs #(
       write_index <= held_addr[2:0];
   end
 
-  // Load a word index for each macro channel
-  // Each lane and bank takes its own copy, loaded only by a read that it answers, so every copy is placed beside its channel and no index net crosses the die.
+  // Load a one-hot word select for each macro channel
+  // Each lane and bank takes its own copy, loaded only by a read that it answers, so every copy is placed beside its channel and no select net crosses the die. One-hot keeps each bit's fanout to the words of one channel.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       if (take_access && !held_we && (held_addr[7:3] == 5'b00011 && result_source[lane] || lane == 0 && held_addr[7:2] == 6'b000101))
-        channel_index[lane] <= held_addr[2:0];
+        channel_select[lane] <= 8'b1 << held_addr[2:0];
     end
     for (int bank = 0; bank < 2; bank++) begin
       if (take_access && !held_we && (held_addr[7:3] == 5'b00011 && result_source[8 + bank] || bank == 0 && held_addr[7:2] == 6'b000100))
-        channel_index[8 + bank] <= held_addr[2:0];
+        channel_select[8 + bank] <= 8'b1 << held_addr[2:0];
     end
   end
 
@@ -225,7 +226,7 @@ module spf_regs #(
   assign staging_index = write_index;
   assign staging_data = access_wdata;
   for (genvar channel = 0; channel < 10; channel++) begin : indexes
-    assign read_index[channel*3 +: 3] = channel_index[channel];
+    assign read_select[channel*8 +: 8] = channel_select[channel];
   end
 
   always_ff @(posedge clk) begin
@@ -244,6 +245,17 @@ module spf_regs #(
   always_ff @(posedge clk) begin
     if (command_run && command_read_channel != 10'd0)
       result_source <= command_read_channel;
+  end
+
+  // Hold ROW_RESULT from a read command until ENABLE is set or another row command runs
+  // Scanning reloads the capture registers that ROW_RESULT reads, so outside this window ROW_RESULT reads 0 instead of rows chosen by payload bytes.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      result_held <= 1'b0;
+    else if (command_run)
+      result_held <= command_read_channel != 10'd0;
+    else if (write_now && is_ctrl && access_wdata[0])
+      result_held <= 1'b0;
   end
 
   // Write control and status
@@ -383,7 +395,7 @@ module spf_regs #(
   end
 
   // Register the read words every cycle
-  // The path from a channel's index through its word select and back takes this whole cycle, so the capture has no enable in front of it.
+  // Each channel registers its word beside it, so the path here is the wire back from the channel and this select, and the capture needs no enable.
   always_ff @(posedge clk) begin
     read_local <= local_word;
     read_staging <= (lane_staging_word[31:0] & {32{data_from_lane}}) | (bank_staging_word[31:0] & {32{data_from_bank}});
@@ -398,7 +410,7 @@ module spf_regs #(
       else if (is_row_data)
         core_rdata <= read_staging;
       else if (is_row_result)
-        core_rdata <= read_result;
+        core_rdata <= read_result & {32{result_held}};
       else
         core_rdata <= read_local;
     end

@@ -10,15 +10,11 @@ module spf_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // Assert at once, release two edges after the pin
-  always_ff @(posedge clk or negedge rst_pin_n) begin
-    if (!rst_pin_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Assert and release two edges after the pin
+  // Both edges pass the two stages, so the output changes only on a clock edge. The port gates and the synchronously reset logic behind them then change together, and no handshake output changes inside a neighbour's setup window.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_pin_n;
+    second_stage <= first_stage;
   end
 
   assign rst_n = scan_mode ? rst_pin_n : second_stage;

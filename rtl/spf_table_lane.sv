@@ -17,7 +17,7 @@ module spf_table_lane #(
   input  logic                staging_write,
   input  logic [2:0]          staging_index,
   input  logic [31:0]         staging_data,
-  input  logic [2:0]          read_index,
+  input  logic [7:0]          read_select,
   output logic [31:0]         staging_word,
   output logic [31:0]         result_word,
   output logic                busy,
@@ -116,12 +116,24 @@ module spf_table_lane #(
   end
 
   // Select read-back words
+  // The select is one-hot, so each word is an AND-OR. The words are registered beside the channel, so that the select and the wires back to spf_regs each take a cycle of their own.
+  logic [31:0] staging_pick;
+  logic [31:0] result_pick;
+
   always_comb begin
-    staging_word = 32'(staging[read_index]);
-    result_word = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      result_word[g] = row[g*8+int'(read_index)];
+    staging_pick = '0;
+    result_pick = '0;
+    for (int p = 0; p < 8; p++) begin
+      staging_pick = staging_pick | (32'(staging[p]) & {32{read_select[p]}});
     end
+    for (int g = 0; g < GROUPS; g++) begin
+      result_pick[g] = |(row[g*8 +: 8] & read_select);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staging_word <= staging_pick;
+    result_word <= result_pick;
   end
 
 endmodule

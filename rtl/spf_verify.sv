@@ -28,9 +28,12 @@ module spf_verify #(
   input                staging_write,
   input        [2:0]   staging_index,
   input        [31:0]  staging_data,
-  input        [2:0]   read_index,
-  output       [31:0]  staging_word,
-  output       [31:0]  result_word,
+  // A bank has four words, so select bits 7..4 only leave the words at 0
+  /* verilator lint_off UNUSEDSIGNAL */
+  input        [7:0]   read_select,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]  staging_word,
+  output logic [31:0]  result_word,
   output               busy,
   output logic         ram_ce,
   output logic         ram_we,
@@ -233,8 +236,23 @@ module spf_verify #(
   assign ram_wd = {staging[3], staging[2], staging[1], staging[0]};
 
   // Present words on the register bus
-  assign staging_word = read_index[2] ? 32'd0 : staging[read_index[1:0]];
-  assign result_word = read_index[2] ? 32'd0 : capture[32*read_index[1:0] +: 32];
+  // The words are registered beside the bank, so that the word select and the wires back to spf_regs each take a cycle of their own.
+  logic [31:0] staging_pick;
+  logic [31:0] result_pick;
+
+  always_comb begin
+    staging_pick = '0;
+    result_pick = '0;
+    for (int w = 0; w < 4; w++) begin
+      staging_pick = staging_pick | (staging[w] & {32{read_select[w]}});
+      result_pick = result_pick | (capture[32*w +: 32] & {32{read_select[w]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staging_word <= staging_pick;
+    result_word <= result_pick;
+  end
 
   assign busy = candidate_valid || ram_ce || macro_read || capture_row || result_valid;
 

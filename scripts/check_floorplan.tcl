@@ -259,7 +259,9 @@ for {set index 0} {$index < 8} {incr index} {
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
-    if {[regexp {^DFFHQN} [[$inst getMaster] getName]]} { lappend problems "[$inst getName] is not a scan flop" }
+    if {[regexp {^DFFHQN} [[$inst getMaster] getName]] && ![regexp {^u_(core|in|hit|reg)_reset_sync\.} [$inst getName]]} {
+        lappend problems "[$inst getName] is not a scan flop"
+    }
 }
 if {$on_chain != $scan_flops} { lappend problems "$on_chain of $scan_flops scan flops on chains" }
 

@@ -3,10 +3,14 @@
 include = "signoff/amrum_spf.limits.toml"
 design = "design.json"
 
+# The build folder follows make's BUILD_DIR (signoff run ... -D build=DIR)
+[vars]
+build = "build/amrum_spf"
+
 [files]
-synth = "build/amrum_spf/1_synth.v"
-odb = "build/amrum_spf/final.odb"
-gds = "build/amrum_spf/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -40,7 +44,7 @@ reason = "flops become scan flops and the chains are stitched in layout; the RTL
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each reset pin clears its own two-flop synchronizer at once and is released through it"
+reason = "each reset pin is asserted and released through two-flop synchronizers of its own clock (u_core_reset_sync, u_in_reset_sync, u_hit_reset_sync on clk_core, u_reg_reset_sync on clk_reg)"
 
 [[crossing]]
 scheme = "other"

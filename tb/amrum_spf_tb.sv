@@ -9,6 +9,7 @@ module amrum_spf_tb;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int WAIT_LIMIT = 50000;
   localparam int POLL_LIMIT = 400;
+  localparam real RESET_MIN_NS = 15.0;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_HEADER = 8'h01;
@@ -36,6 +37,8 @@ module amrum_spf_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h30;
   localparam logic [7:0] OP_REG_RESET = 8'h31;
   localparam logic [7:0] OP_RESET_PIN = 8'h32;
+  localparam logic [7:0] OP_REG_RESET_AT_ACK = 8'h33;
+  localparam logic [7:0] OP_CORE_RESET_READY = 8'h34;
 
   // clocks and resets
   logic clk_core;
@@ -193,6 +196,98 @@ module amrum_spf_tb;
     end
   end
 
+  // model the two-stage reset synchronizers, which act on both pin edges
+  logic core_sync_first;
+  logic core_sync_second;
+  logic reg_sync_first;
+  logic reg_sync_second;
+  logic core_running;
+  logic reg_running;
+
+  initial begin
+    core_sync_first = 1'b0;
+    core_sync_second = 1'b0;
+    reg_sync_first = 1'b0;
+    reg_sync_second = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    core_sync_first <= rst_core_n;
+    core_sync_second <= core_sync_first;
+  end
+
+  always @(posedge clk_reg) begin
+    reg_sync_first <= rst_reg_n;
+    reg_sync_second <= reg_sync_first;
+  end
+
+  assign core_running = scan_mode ? rst_core_n : core_sync_second;
+  assign reg_running = scan_mode ? rst_reg_n : reg_sync_second;
+
+  // note the time of every clock edge and reset pin change
+  realtime core_edge_ns;
+  realtime reg_edge_ns;
+  realtime core_pin_ns;
+  realtime reg_pin_ns;
+
+  initial begin
+    core_edge_ns = 0.0;
+    reg_edge_ns = 0.0;
+    core_pin_ns = 0.0;
+    reg_pin_ns = 0.0;
+  end
+
+  always @(posedge clk_core) begin
+    core_edge_ns = $realtime;
+  end
+
+  always @(posedge clk_reg) begin
+    reg_edge_ns = $realtime;
+  end
+
+  // check the minimum reset pulse
+  initial begin
+    forever begin
+      @(rst_core_n);
+      if (checks_on && rst_core_n && $realtime - core_pin_ns < RESET_MIN_NS) begin
+        fail($sformatf("rst_core_n low for %0.3f ns, less than %0.1f ns", $realtime - core_pin_ns, RESET_MIN_NS));
+      end
+      core_pin_ns = $realtime;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(rst_reg_n);
+      if (checks_on && rst_reg_n && $realtime - reg_pin_ns < RESET_MIN_NS) begin
+        fail($sformatf("rst_reg_n low for %0.3f ns, less than %0.1f ns", $realtime - reg_pin_ns, RESET_MIN_NS));
+      end
+      reg_pin_ns = $realtime;
+    end
+  end
+
+  // check that the handshake outputs change only in the time step of a rising edge of their clock
+  // With scan_mode set the reset pins reach the output gates directly, so a change with a pin is allowed then.
+  initial begin
+    forever begin
+      @(in_ready or hit_valid);
+      if (checks_on && $realtime != core_edge_ns && !(scan_mode && $realtime == core_pin_ns)) begin
+        fail($sformatf("in_ready %0b, hit_valid %0b changed away from a rising edge of clk_core (last edge %0.3f ns)",
+                       in_ready, hit_valid, core_edge_ns));
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(reg_ack);
+      if (checks_on && $realtime != reg_edge_ns && !(scan_mode && $realtime == reg_pin_ns)) begin
+        fail($sformatf("reg_ack %0b changed away from a rising edge of clk_reg (last edge %0.3f ns)", reg_ack,
+                       reg_edge_ns));
+      end
+    end
+  end
+
   // count core cycles
   longint unsigned core_cycle;
 
@@ -209,6 +304,8 @@ module amrum_spf_tb;
   int unsigned beat_limit;
   int unsigned beats_accepted;
   int unsigned gap_percent;
+  int unsigned beat_spacing;
+  longint unsigned take_cycle;
   int unsigned stall_cycles;
   logic beat_offered;
   int unsigned repeat_left;
@@ -232,6 +329,8 @@ module amrum_spf_tb;
     beat_limit = 0;
     beats_accepted = 0;
     gap_percent = 0;
+    beat_spacing = 0;
+    take_cycle = 0;
     stall_cycles = 0;
     beat_offered = 1'b0;
     repeat_left = 0;
@@ -251,8 +350,8 @@ module amrum_spf_tb;
 
     // take the accepted beat
     if (checks_on && in_valid && in_ready) begin
-      if (!rst_core_n) begin
-        fail($sformatf("beat %0d accepted while rst_core_n is low", beat_index));
+      if (!core_running) begin
+        fail($sformatf("beat %0d accepted while the core reset is in effect", beat_index));
       end
       if (measure_on && beat_index > measure_start && beat_index <= measure_stop) begin
         measure_bytes = measure_bytes + $countones(in_be);
@@ -271,6 +370,7 @@ module amrum_spf_tb;
         measure_on = 1'b0;
       end
       beats_accepted = beats_accepted + 1;
+      take_cycle = core_cycle;
       if (repeat_left > 1) begin
         repeat_left = repeat_left - 1;
       end
@@ -280,7 +380,7 @@ module amrum_spf_tb;
         beat_offered = 1'b0;
       end
     end
-    else if (in_valid && !in_ready && rst_core_n) begin
+    else if (in_valid && !in_ready && core_running) begin
       stall_cycles = stall_cycles + 1;
     end
 
@@ -293,9 +393,10 @@ module amrum_spf_tb;
       repeat_left = 0;
     end
 
-    // offer the next beat, after a random gap
+    // offer the next beat, after a random gap or at a fixed spacing from the last one taken
     if (!beat_offered) begin
-      if (beat_index < beat_limit && (restart || gap_percent == 0 || next_random() % 100 >= gap_percent)) begin
+      if (beat_index < beat_limit && core_cycle + 1 - take_cycle >= beat_spacing
+          && (restart || gap_percent == 0 || next_random() % 100 >= gap_percent)) begin
         // repeat a beat that carries the flag instead of a context
         word = beat_words[beat_index];
         in_data <= word[63:0];
@@ -327,6 +428,8 @@ module amrum_spf_tb;
   logic burst_high;
   logic hold_pending;
   logic [63:0] held_data;
+  logic hit_jump_pending;
+  int unsigned hit_jump_index;
 
   initial begin
     hit_ready = 1'b0;
@@ -339,14 +442,16 @@ module amrum_spf_tb;
     burst_high = 1'b0;
     hold_pending = 1'b0;
     held_data = 64'h0;
+    hit_jump_pending = 1'b0;
+    hit_jump_index = 0;
   end
 
   always @(posedge clk_core) begin
     if (checks_on) begin
       // check a record that changes hands
       if (hit_valid && hit_ready) begin
-        if (!rst_core_n) begin
-          fail($sformatf("record %016h taken while rst_core_n is low", hit_data));
+        if (!core_running) begin
+          fail($sformatf("record %016h taken while the core reset is in effect", hit_data));
         end
         else if (hit_index >= hit_count) begin
           fail($sformatf("unexpected record %016h at cycle %0d after %0d records", hit_data, core_cycle, hit_index));
@@ -359,7 +464,7 @@ module amrum_spf_tb;
       end
 
       // check that an offered record holds
-      if (hold_pending && rst_core_n) begin
+      if (hold_pending && core_running) begin
         if (!hit_valid) begin
           fail($sformatf("hit_valid fell while hit_ready was low (record %016h)", held_data));
         end
@@ -368,8 +473,14 @@ module amrum_spf_tb;
         end
       end
     end
-    hold_pending = checks_on && rst_core_n && hit_valid && !hit_ready;
+    hold_pending = checks_on && core_running && hit_valid && !hit_ready;
     held_data = hit_data;
+
+    // expect the records after a core reset from the edge at which it takes effect
+    if (hit_jump_pending && core_sync_second && !core_sync_first) begin
+      hit_index = hit_jump_index;
+      hit_jump_pending = 1'b0;
+    end
 
     // set hit_ready for the next cycle
     case (hit_ready_mode)
@@ -406,6 +517,12 @@ module amrum_spf_tb;
   int unsigned requests_done;
   int unsigned requests_posted;
   logic [31:0] last_rdata;
+  int unsigned reg_edges;
+  int unsigned quiet_edges;
+  int unsigned access_start_edge;
+  int unsigned last_ack_edge;
+  logic access_back_to_back;
+  logic access_command;
 
   initial begin
     reg_req = 1'b0;
@@ -419,15 +536,34 @@ module amrum_spf_tb;
     requests_done = 0;
     requests_posted = 0;
     last_rdata = 32'h0;
+    reg_edges = 0;
+    quiet_edges = 0;
+    access_start_edge = 0;
+    last_ack_edge = 0;
+    access_back_to_back = 1'b0;
+    access_command = 1'b0;
   end
 
   always @(posedge clk_reg) begin
     request_t next;
+    logic finished_now;
+    int unsigned latency;
+    int unsigned spacing;
+
+    // count edges since either domain was last in reset
+    reg_edges = reg_edges + 1;
+    if (!rst_reg_n || !reg_running || !rst_core_n || !core_running) begin
+      quiet_edges = 0;
+    end
+    else begin
+      quiet_edges = quiet_edges + 1;
+    end
+    finished_now = 1'b0;
 
     // finish the open access
     if (checks_on && reg_ack) begin
-      if (!rst_reg_n) begin
-        fail("reg_ack while rst_reg_n is low");
+      if (!reg_running) begin
+        fail("reg_ack while the port reset is in effect");
       end
       else if (!register_busy) begin
         fail("reg_ack without an open request");
@@ -447,36 +583,58 @@ module amrum_spf_tb;
         end
         register_busy = 1'b0;
         requests_done = requests_done + 1;
+        finished_now = 1'b1;
+
+        // check the access times of the specification, section Registers, for accesses clear of resets
+        // The port sees the core reset through a synchronizer, so three more edges must be clear before the start.
+        latency = reg_edges - 1 - access_start_edge;
+        spacing = reg_edges - last_ack_edge;
+        if (quiet_edges > reg_edges - access_start_edge + 3) begin
+          if (access_back_to_back && !access_command && (spacing < 6 || spacing > 7)) begin
+            fail($sformatf("back-to-back access to 0x%02h acknowledged %0d cycles after the last, expected 6 or 7",
+                           request_active.addr, spacing));
+          end
+          if (!access_back_to_back && access_command && latency != 6) begin
+            fail($sformatf("row command acknowledged %0d cycles after reg_req rose, expected 6", latency));
+          end
+          if (!access_back_to_back && !access_command && (latency < 4 || latency > 5)) begin
+            fail($sformatf("access to 0x%02h acknowledged %0d cycles after reg_req rose, expected 4 or 5",
+                           request_active.addr, latency));
+          end
+        end
+        last_ack_edge = reg_edges;
       end
     end
     ack_seen = checks_on && reg_ack;
 
     // hold the request through a port reset, then drop it
-    if (!rst_reg_n) begin
-      if (register_busy) begin
-        register_cut = 1'b1;
-      end
+    // An access acknowledged before the reset takes effect is complete, so only one still open after that is cut.
+    if (!rst_reg_n && register_busy && !reg_running) begin
+      register_cut = 1'b1;
     end
-    else begin
-      if (register_cut) begin
-        $display("[%0.3f ns] access to 0x%02h cut by rst_reg_n", $realtime, request_active.addr);
-        register_cut = 1'b0;
-        register_busy = 1'b0;
-        requests_done = requests_done + 1;
-      end
-      if (!register_busy && request_queue.size() > 0) begin
-        next = request_queue.pop_front();
-        request_active = next;
-        register_busy = 1'b1;
-        reg_req <= 1'b1;
-        reg_we <= next.we;
-        reg_addr <= next.addr;
-        reg_wdata <= next.wdata;
-      end
-      else if (!register_busy) begin
-        reg_req <= 1'b0;
-        reg_we <= 1'b0;
-      end
+    if (rst_reg_n && register_cut) begin
+      $display("[%0.3f ns] access to 0x%02h cut by rst_reg_n", $realtime, request_active.addr);
+      register_cut = 1'b0;
+      register_busy = 1'b0;
+      requests_done = requests_done + 1;
+    end
+
+    // start the next access, also after the pin falls until the reset takes effect
+    if (!register_busy && (rst_reg_n || reg_running) && request_queue.size() > 0) begin
+      next = request_queue.pop_front();
+      request_active = next;
+      register_busy = 1'b1;
+      access_start_edge = reg_edges;
+      access_back_to_back = finished_now;
+      access_command = next.we && next.addr == 8'h08;
+      reg_req <= 1'b1;
+      reg_we <= next.we;
+      reg_addr <= next.addr;
+      reg_wdata <= next.wdata;
+    end
+    else if (!register_busy) begin
+      reg_req <= 1'b0;
+      reg_we <= 1'b0;
     end
   end
 
@@ -681,6 +839,7 @@ module amrum_spf_tb;
 
         OP_GAPS: begin
           gap_percent = field_a;
+          beat_spacing = field_b;
         end
 
         OP_HIT_READY: begin
@@ -752,8 +911,9 @@ module amrum_spf_tb;
           measure_on = 1'b1;
         end
 
-        // reset the core while beats, records and a register access are in flight
-        OP_CORE_RESET: begin
+        // reset the core while beats, records and a register access are in flight, and for the second op
+        // raise hit_ready with the pin so that stalled records meet the edges around the reset
+        OP_CORE_RESET, OP_CORE_RESET_READY: begin
           cycles = 0;
           found = 1'b0;
           while (!found && cycles < 100) begin
@@ -769,12 +929,19 @@ module amrum_spf_tb;
           offset_ns = real'(field_d[11:0]) / 1000.0;
           #(offset_ns);
           rst_core_n = 1'b0;
-          hit_index = field_b;
+          hit_jump_index = field_b;
+          hit_jump_pending = 1'b1;
+          if (op == OP_CORE_RESET_READY) begin
+            hit_ready_mode = 0;
+          end
           $display("[%0.3f ns] rst_core_n asserted %0.3f ns after a clk_core edge (in_valid %0b, hit_valid %0b, reg_req %0b, beat %0d)",
                    $realtime, offset_ns, in_valid, hit_valid, reg_req, beat_index);
           repeat (field_d[31:24]) @(posedge clk_core);
           offset_ns = real'(field_d[23:12]) / 1000.0;
           #(offset_ns);
+          if (hit_jump_pending) begin
+            fail("rst_core_n released before the core reset took effect");
+          end
           beat_limit = field_c;
           stream_jump_index = field_a;
           stream_jump = 1'b1;
@@ -782,14 +949,19 @@ module amrum_spf_tb;
           $display("[%0.3f ns] rst_core_n released %0.3f ns after a clk_core edge", $realtime, offset_ns);
         end
 
-        // reset the register port while an access is open
-        OP_REG_RESET: begin
-          repeat (field_a + 1) @(posedge clk_reg);
+        // reset the register port while an access is open, or in the cycle of its acknowledge
+        OP_REG_RESET, OP_REG_RESET_AT_ACK: begin
+          if (op == OP_REG_RESET_AT_ACK) begin
+            @(posedge reg_ack);
+          end
+          else begin
+            repeat (field_a + 1) @(posedge clk_reg);
+          end
           offset_ns = real'(field_b) / 1000.0;
           #(offset_ns);
           rst_reg_n = 1'b0;
-          $display("[%0.3f ns] rst_reg_n asserted %0.3f ns after a clk_reg edge (reg_req %0b)", $realtime,
-                   offset_ns, reg_req);
+          $display("[%0.3f ns] rst_reg_n asserted %0.3f ns after a clk_reg edge (reg_req %0b, reg_ack %0b)", $realtime,
+                   offset_ns, reg_req, reg_ack);
           repeat (field_d) @(posedge clk_reg);
           offset_ns = real'(field_c) / 1000.0;
           #(offset_ns);

@@ -133,11 +133,20 @@ module reset_x_tb;
     // Assert both resets with both clocks running
     #20.0;
     $display("reset_x_tb: before reset in_ready %b, hit_valid %b, reg_ack %b", in_ready, hit_valid, reg_ack);
+    // Check each domain once its reset takes effect, two rising edges after its pin falls
     #0.17 rst_core_n = 1'b0;
-    core_checked = 1'b1;
+    fork
+      begin
+        repeat (2) @(posedge clk_core);
+        core_checked = 1'b1;
+        $display("reset_x_tb: core reset in effect at %0.3f ns", $realtime);
+      end
+    join_none
     #1.13 rst_reg_n = 1'b0;
-    reg_checked = 1'b1;
     $display("reset_x_tb: both resets asserted at %0.3f ns", $realtime);
+    repeat (2) @(posedge clk_reg);
+    reg_checked = 1'b1;
+    $display("reset_x_tb: register port reset in effect at %0.3f ns", $realtime);
 
     // Release the core reset, then the register port reset, off both clock edges
     #60.0 rst_core_n = 1'b1;

@@ -2,31 +2,38 @@
 
 # Replace every DFFHQNx* by the SDFHx* of the same drive and threshold voltage. SE goes to
 # scan_en and SI to the flop's own QN, so the function is unchanged until the chains are
-# stitched. The reset synchronizers (DFFASRHQNx1) have no scan twin and stay as they are.
+# stitched. The flops of the four reset synchronizers stay off the chains, since scan_mode
+# bypasses them and no chain may end on a synchronizer's first stage.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} { error "scan_en drives no net" }
 
 # Find flops without a scan twin
+set reset_sync_pattern {^u_(core|in|hit|reg)_reset_sync\.}
 set swapped 0
 set kept 0
 set unknown {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match DFFASRHQNx1_* $master_name]} {
+    if {![regexp {^(DFF|DHL|DLL)} $master_name]} { continue }
+    if {[regexp $reset_sync_pattern [$inst getName]]} {
         incr kept
-    } elseif {[regexp {^(DFF|DHL|DLL)} $master_name] && ![regexp {^DFFHQNx\d_} $master_name]} {
+    } elseif {![regexp {^DFFHQNx\d_} $master_name]} {
         lappend unknown "[$inst getName] ($master_name)"
     }
 }
 if {$unknown ne {}} {
     error "flops without a scan twin: [lrange $unknown 0 9]"
 }
+if {$kept != 8} {
+    error "found $kept reset synchronizer flops instead of 8"
+}
 
 # Swap each flop
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive flavour]} { continue }
+    if {[regexp $reset_sync_pattern [$inst getName]]} { continue }
     set master [$db findMaster SDFHx${drive}_$flavour]
     if {$master eq "NULL"} { error "no SDFHx${drive}_$flavour" }
     set name [$inst getName]
