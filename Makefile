@@ -80,7 +80,7 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 SIGNOFF_JOBS ?= 4
 define run_signoff
 	@mkdir -p $(dir $(2))
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(1) 2>&1 | tee $(2)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) $(1) 2>&1 | tee $(2)
 	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(2) | tail -n 1); \
 	echo "$@: $${verdict:-no verdict in $(2)}"; \
 	[[ "$$verdict" =~ ^SIGNOFF\ ($(3))(\ |$$) ]]

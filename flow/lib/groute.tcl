@@ -22,6 +22,20 @@ set_global_routing_layer_adjustment M6 0.05
 # The router fails on any overflow left after its congestion iterations.
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_groute_congestion.rpt -verbose
 
+# Repair setup and hold on global-route parasitics
+# The detours around the table row and the long nets from the lane channels show only with
+# routed wires. Setup keeps a 10 ps guard band and hold 8 ps, and the repaired cells are then
+# legalized and only their nets routed again.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+set_dont_use $dont_use_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repair.rpt
+check_placement -verbose
+
 # Check antennas
 # ASAP7 has no antenna rules and no diode cell, so the check stands in for a repair.
 check_antennas -report_file $report_dir/6_antennas.rpt

@@ -7,6 +7,10 @@ source flow/lib/reports.tcl
 set ::clock_tree_built 1
 foreach sdc $sdc_func { read_constraints $sdc }
 
+# Route with eight threads
+# Detailed routing is most of the run, so this stage alone takes eight, pinned so that it repeats exactly.
+set_thread_count 8
+
 # Route in detail along the global guides
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
 detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
