@@ -109,3 +109,13 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 8,400
      - :doc:`r09_global_route`
+   * - r10
+     - not committed
+     - global route
+     - -86.4
+     - -1,474.3
+     - -9.4
+     - 0
+     - \-
+     - 8,562
+     - :doc:`r10_word_register`
