@@ -1,6 +1,6 @@
 # Amrum-SPF block sign-off
 
-include = "signoff/amrum_spf.limits.toml"
+include = ["signoff/amrum_spf.limits.toml", "signoff/amrum_spf.sources.toml"]
 design = "design.json"
 
 # The build folder follows make's BUILD_DIR (signoff run ... -D build=DIR)
