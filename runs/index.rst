@@ -119,3 +119,13 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 8,562
      - :doc:`r10_word_register`
+   * - r12
+     - see record
+     - global route
+     - 0.0
+     - 0.0
+     - 8.0
+     - 0
+     - \-
+     - 8,384
+     - :doc:`r12_clock_balance`

@@ -202,7 +202,11 @@ proc dummy_load {inst} {
 }
 
 # Time the tree as built
+# The new buffers and delay cells are legalized first. Placed on top of their loads, a delay cell
+# in a full region lands up to 40 um away after legalization, and its gate then runs 60 to 90 ps
+# later than it was measured.
 proc time_clock_tree {} {
+    detailed_placement
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     report_worst_slack -max -digits 1
@@ -282,12 +286,12 @@ while {$removed} {
 
 # Collect the sink groups of the core clock
 # A group is a gate, a macro, or the registers of one leaf. Its delay cells go in front of one
-# pin, and its arrival is the mean at its registers.
+# pin, and its arrival is the mean at its registers, measured again in every round.
 set groups {}
 foreach entry $gates {
-    lassign $entry gate latency
+    set gate [lindex $entry 0]
     set clock_pin [$gate findITerm CLK]
-    lappend groups [list $clock_pin [list $clock_pin] $latency]
+    lappend groups [list $clock_pin [register_pins_below [[$gate findITerm GCLK] getNet]] 0.0]
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_buffer} continue
@@ -316,11 +320,14 @@ foreach entry $macro_clocks {
 }
 
 # Pad each early group with delay cells, a few rounds, until all arrive within the tolerance
+# A late group loses the last delay cell in front of it, if it has one and would not then be early.
 set inserted 0
+set removed_delays 0
 for {set round 0} {$round < 6} {incr round} {
     time_clock_tree
     set late 0.0
     set early {}
+    set overshot {}
     foreach group $groups {
         lassign $group pin registers latency
         set arrival [expr {[mean_arrival $registers] + $latency}]
@@ -331,10 +338,25 @@ for {set round 0} {$round < 6} {incr round} {
         if {$arrival < $clock_target - $clock_tolerance} {
             lappend early [list $pin [expr {$clock_target - $arrival}]]
         }
+        set driver [[$pin getNet] getFirstOutput]
+        if {$arrival > $clock_target + $clock_tolerance && $driver ne "NULL" && [string match clkdelay_* [[$driver getInst] getName]]} {
+            set stage [dict get $delay_cells [[[$driver getInst] getMaster] getName]]
+            if {$arrival - $stage >= $clock_target - $clock_tolerance} { lappend overshot $pin }
+        }
     }
-    puts [format "clk_core balance round %d: %d of %d groups early, latest %s at %.1f ps" \
-        $round [llength $early] [llength $groups] $latest $late]
-    if {![llength $early]} break
+    puts [format "clk_core balance round %d: %d of %d groups early, %d late behind a delay cell, latest %s at %.1f ps" \
+        $round [llength $early] [llength $groups] [llength $overshot] $latest $late]
+    foreach pin $overshot {
+        set delay [[[$pin getNet] getFirstOutput] getInst]
+        set upstream [[$delay findITerm A] getNet]
+        set net [$pin getNet]
+        $pin disconnect
+        $pin connect $upstream
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+        incr removed_delays
+    }
+    if {![llength $early] && ![llength $overshot]} break
     foreach entry $early {
         lassign $entry pin gap
         set inst [$pin getInst]
@@ -356,4 +378,4 @@ for {set round 0} {$round < 6} {incr round} {
         }
     }
 }
-puts "clk_core: $inserted delay cells"
+puts "clk_core: $inserted delay cells inserted, $removed_delays removed again"
