@@ -400,7 +400,9 @@ Scan
 
 The design is full scan. Every flip-flop except the eight in the four reset
 synchronizers is a scan flop without asynchronous reset, because ASAP7 has no
-scan flop with one. Synthesis maps every flop to ``DFFHQNx*``, and the flow
+scan flop with one. The synchronizer flops stay plain ``DFFHQNx*`` off the
+chains, because ``scan_mode`` bypasses them and no chain may end on a
+synchronizer's first stage. Synthesis maps every flop to ``DFFHQNx*``, and the flow
 swaps each for the ``SDFHx*`` of the same drive and threshold voltage before
 global placement. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to
 0. The macros are not on the chains. The scan pins are on the south edge, east
@@ -489,8 +491,11 @@ apply in both modes, the others in ``func`` only.
        it is stable. The bound is derived under Crossings below.
    * - From the ``rst_core_n`` and ``rst_reg_n`` pins
      - ``set_max_delay`` of 0.909 ns with ``-ignore_clock_latency``, and a
-       false path for hold. Each pin clears its synchronizers at once and is
-       released through them, so only a delay bound applies.
+       false path for hold. Both edges of each pin pass its two-flop
+       synchronizers, so only a delay bound applies. An input delay of 0 on
+       the pin's own clock gives the first stage a clocked path for the
+       unconstrained-endpoint check, and the maximum delay replaces its setup
+       check.
    * - From the row staging registers (``u_lane*.u_ctrl`` and
        ``u_verify*.u_engine``) to ``wd_in`` of every macro
      - Multicycle ``-setup 2`` and ``-hold 2``, so hold is checked at the

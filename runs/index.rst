@@ -119,8 +119,18 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 8,562
      - :doc:`r10_word_register`
+   * - r11
+     - 3a9f30d
+     - detailed route (stopped)
+     - 0.0 (global route)
+     - 0.0 (global route)
+     - 8.1
+     - 0
+     - 379 (iteration 9)
+     - 8,370
+     - :doc:`r11_detailed_route`
    * - r12
-     - see record
+     - f0e398c
      - global route
      - 0.0
      - 0.0

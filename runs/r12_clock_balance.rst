@@ -48,8 +48,12 @@ after the first).
      - 0
 
 Insertion is now inside 350 ps, but skew is still 12 ps over the 80 ps
-limit. The late tail is the compare gate of ``u_verify[1]`` and the macro
-clocks of lanes 0 and 1, whose leaf buffers stand 44 um from the nearest
-register leaf, and the early tail is a set of free leaves near 242 ps. r12
+limit. The late tail is the compare gate of ``u_verify[1]`` (283.5 to
+334.6 ps over its 116 registers). The early tail is two free leaves below
+``clkbuf_3_3_0_clk_core`` (``clknet_leaf_6`` and ``clknet_leaf_8``), which
+carry the new word registers of lanes 0 to 3 and ``u_regs.channel_select``,
+placed together beside ``u_regs``, at 242 to 244 ps. The balancing step left
+them without a delay cell, although the same measurement on the saved
+database reads them 46 ps early. Why it did is not known yet. r12
 was run by calling the stage scripts on a copy of the r11 placement, and
 was not routed in detail in this session.
