@@ -139,3 +139,13 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 8,384
      - :doc:`r12_clock_balance`
+   * - r13
+     - f0e398c
+     - detailed route, 2 iterations (stopped in fill)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 4,490 (1,341 Rect Only)
+     - 8,384
+     - :doc:`r13_router_markers`

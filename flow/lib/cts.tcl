@@ -37,10 +37,13 @@ set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 
-# Route the trunk and the upper tree at double width and spacing
+# Route the trunk and the upper tree at double spacing
 # Only nets that fan out to other tree buffers take the rule. Leaf nets, the gates' own trees and
 # the delay cells' short nets keep the default rule, so that they can drop to the lower layers.
-create_ndr -name clock_double -spacing {*2} -width {*2}
+# The width stays single: M4 to M7 are rectangle-only, and a double-width wire ending on a via
+# of single-width enclosure left 1,341 Rect Only markers on these nets after two router
+# iterations (r13), which the router could not clear in r11.
+create_ndr -name clock_double -spacing {*2} -width {*1}
 set upper 0
 foreach net [[ord::get_db_block] getNets] {
     set driver [$net getFirstOutput]

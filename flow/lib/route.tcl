@@ -19,8 +19,12 @@ puts "detailed route: $violations violations"
 
 # Fill the rows
 # Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-set fill_tag [lindex $vt_tags 0]
-filler_placement [list FILLER_ASAP7_75t_$fill_tag FILLERxp5_ASAP7_75t_$fill_tag]
+# Each threshold voltage needs fillers of its own implant, so every flavour is offered.
+set fillers {}
+foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
