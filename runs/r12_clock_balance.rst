@@ -47,8 +47,10 @@ after the first).
      - 0
      - 0
 
-Insertion is now inside 350 ps, but skew is still 12 ps over the 80 ps
-limit. The late tail is the compare gate of ``u_verify[1]`` (283.5 to
+Insertion is now inside 350 ps, but skew is still 12.2 ps over the 80 ps
+limit at SS and 0.3 ps over at TT (80.3 ps); at FF it is 76.3 ps, with
+insertion of 268.1 ps at TT and 234.7 ps at FF (``scripts/clock_report.tcl``
+on the global-route database, placement parasitics). The late tail is the compare gate of ``u_verify[1]`` (283.5 to
 334.6 ps over its 116 registers). The early tail is two free leaves below
 ``clkbuf_3_3_0_clk_core`` (``clknet_leaf_6`` and ``clknet_leaf_8``), which
 carry the new word registers of lanes 0 to 3 and ``u_regs.channel_select``,
