@@ -149,3 +149,13 @@ placement estimates. A dash means the stage was not reached.
      - 4,490 (1,341 Rect Only)
      - 8,384
      - :doc:`r13_router_markers`
+   * - r14
+     - 160ad48
+     - detailed route, first iteration (stopped)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 20,266 after iteration 0, no Rect Only
+     - 8,384
+     - :doc:`r14_single_width_rule`

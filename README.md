@@ -24,7 +24,8 @@ global route with no overflow (runs r11 and r12), but no run has yet
 finished detailed routing. r11 stopped after nine router iterations with
 379 markers left, and r13 showed that every marker that the router could not
 clear lies on the double-width upper clock nets. The clock rule is single
-width since commit 160ad48, which has not been routed yet. There is
+width since commit 160ad48, and its first router iteration leaves no such
+marker (r14), but no route with it has finished yet. There is
 therefore no routed database, GDS or whole `signoff run` yet. What is open
 is listed below and in `signoff/pending`.
 
