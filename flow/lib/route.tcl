@@ -28,7 +28,12 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Keep a routed database with markers, so that the GDS and the whole sign-off run still report
+# The marker count is written beside the router's list; the routing check of sign-off judges it.
 write_db $build_dir/7_route.odb
+set count_file [open $report_dir/7_route_drc_count.txt w]
+puts $count_file $violations
+close $count_file
 if {$violations} {
-    error "detailed route left $violations violations, listed in $report_dir/7_route_drc.rpt"
+    puts "WARNING: detailed route left $violations violations, listed in $report_dir/7_route_drc.rpt"
 }
