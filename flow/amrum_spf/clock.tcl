@@ -119,6 +119,9 @@ foreach inst [$block getInsts] {
 # Hang each macro clock pin on its own leaf buffer
 # The new buffer is a sibling of the leaf buffer whose registers lie nearest the macro's clock
 # pin, so the macro gets the same depth as those registers and its 25 fF load stays off their net.
+# The buffer stands at the macro's clock pin, not at that register: in r15 lanes 0 and 1 had
+# their nearest register 45 um from the pin, and the 25 fF at the end of that wire made their
+# macros the latest sinks (355 ps at SS, against a 309 ps mean).
 set master [[ord::get_db] findMaster $clock_buffer]
 foreach entry $macro_clocks {
     lassign $entry iterm net_name
@@ -148,17 +151,20 @@ foreach entry $macro_clocks {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $leaf
     $iterm connect $leaf
-    $buffer setLocation {*}[lmap value $best_location { ord::microns_to_dbu $value }]
+    $buffer setLocation {*}[lmap value [pin_location $iterm] { ord::microns_to_dbu $value }]
     $buffer setPlacementStatus PLACED
     puts [format "%s clock from %s beside %s, %.1f um from its nearest register" \
         [[$iterm getInst] getName] [$parent getName] [$best getName] $best_distance]
 }
 
 # Balance the gated branches against the free ones
-# The target is the mean latency at SS that the deepest gated trees reach from a buffer near
-# the root. Every gate, register leaf and macro that comes earlier gets delay cells, HB cells of
-# the tree's own threshold voltage, so that the balance holds at every corner.
-set clock_target 300
+# The target is the mean latency at SS of the groups that cannot be made earlier: the deepest
+# gated trees and the macros of the north row, which on r15's placement reach 340 to 346 ps.
+# Every gate, register leaf and macro that comes earlier gets delay cells, HB cells of the
+# tree's own threshold voltage. At 300 ps the padded groups stood 40 ps below those at SS and
+# 50 ps at FF, where the long macro wires shrink less than the cells (skew 71.1 ps at SS,
+# 87.5 ps at FF on r15's placement).
+set clock_target 320
 set clock_tolerance 10
 set delay_cells {HB4xp67_ASAP7_75t_SL 48 HB2xp67_ASAP7_75t_SL 30 HB1xp67_ASAP7_75t_SL 19}
 
@@ -213,14 +219,22 @@ proc time_clock_tree {} {
 }
 time_clock_tree
 
-# Find the latency of each gate of the core clock, from its clock pin to its registers
+# Return the latest clock arrival over a list of pins
+proc latest_arrival {iterms} {
+    return [tcl::mathfunc::max {*}[lmap iterm $iterms { clock_arrival $iterm }]]
+}
+
+# Find the latency of each gate of the core clock, from its clock pin to its latest register
+# The latest register, not the mean, decides how high the gate hangs: a gate's own tree is not
+# balanced, and in r15 u_verify[1]'s compare gate spread from 340 to 369 ps over its leaves.
+# Its early leaves are padded below like any other group.
 set gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm CLK]
     if {[buffered_root [$clock_pin getNet]] ne "clk_core"} continue
     set registers [register_pins_below [[$inst findITerm GCLK] getNet]]
-    lappend gates [list $inst [expr {[mean_arrival $registers] - [clock_arrival $clock_pin]}]]
+    lappend gates [list $inst [expr {[latest_arrival $registers] - [clock_arrival $clock_pin]}]]
 }
 
 # Give the gates of each leaf a buffer of their own, high enough up the tree
@@ -233,13 +247,36 @@ foreach entry $gates {
     lassign $entry gate latency
     dict lappend gate_leaves [[$gate findITerm CLK] getNet] $entry
 }
+# Return the estimated delay of a new gate buffer hung on the net of an input pin, in ps
+# A BUFx12f takes 25 ps, and the wire from the net's driver to the gates about 0.6 ps/um at SS:
+# on r15's placement a gate buffer 83 um from its driver took 82 ps, and a macro 158 um from its
+# driver had 95 ps of wire (0.7 and 0.6 ps/um). With 25 ps alone, u_verify[1]'s compare gate
+# hung too low and its latest leaf came at 371 ps.
+proc gate_buffer_delay {input x y} {
+    lassign [pin_location [[$input getNet] getFirstOutput]] driver_x driver_y
+    set length [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    return [expr {25 + 0.6 * $length}]
+}
 set gate_buffers {}
 dict for {net members} $gate_leaves {
     set latency [tcl::mathfunc::max {*}[lmap entry $members { lindex $entry 1 }]]
     set input [[[$net getFirstOutput] getInst] findITerm A]
-    while {[clock_arrival $input] + 25 + $latency > $clock_target} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $members {
+        lassign [pin_location [[lindex $entry 0] findITerm CLK]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set gates_x [expr {$sum_x / [llength $members]}]
+    set gates_y [expr {$sum_y / [llength $members]}]
+    while {[clock_arrival $input] + [gate_buffer_delay $input $gates_x $gates_y] + $latency > $clock_target} {
         set driver [[[$input getNet] getFirstOutput] getInst]
-        if {[[$driver getMaster] getName] ne $clock_buffer || [$driver getName] eq "clk_core_trunk"} break
+        if {[[$driver getMaster] getName] ne $clock_buffer} break
+        # Never hang on the root buffer's net or the trunk: long gate wires there delay every sink
+        # (a trial on r15's placement that hung gates there put the whole tree 150 ps late)
+        set next [[$driver findITerm A] getNet]
+        if {[string match clknet_0_* [$next getName]] || [$next getName] eq [$trunk_net getName]} break
         set input [$driver findITerm A]
     }
     lappend gate_buffers [list [$input getNet] [lmap entry $members { lindex $entry 0 }]]
@@ -285,35 +322,51 @@ while {$removed} {
 }
 
 # Collect the sink groups of the core clock
-# A group is a gate, a macro, or the registers of one leaf. Its delay cells go in front of one
-# pin, and its arrival is the mean at its registers, measured again in every round.
-set groups {}
-foreach entry $gates {
-    set gate [lindex $entry 0]
-    set clock_pin [$gate findITerm CLK]
-    lappend groups [list $clock_pin [register_pins_below [[$gate findITerm GCLK] getNet]] 0.0]
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_buffer} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [string match clkbuf_macro_* [$inst getName]] || [buffered_root $net] ne "clk_core"} continue
+# A group is the registers of one net, with its delay cells in front of the pin that drives that
+# net: the input of a leaf buffer, in the free tree or in a gate's own tree, or the clock pin of a
+# gate that drives its registers directly. A register on a net that also drives tree buffers is a
+# group of its own, with its delay cells at its clock pin (r15 had one 43 ps early on a mid-level
+# net of u_window_and's tree). A macro is a group behind its own buffer. Each group's arrival is
+# the mean at its registers, measured again in every round.
+proc clock_groups {net pin} {
+    global register_pins clock_buffer
     set registers {}
-    set others 0
+    set buffers {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
-        if {[dict exists $register_pins [$iterm getName]] && ![[$load getMaster] isBlock] && ![string match ICG* [[$load getMaster] getName]]} {
+        set master [$load getMaster]
+        if {[dict exists $register_pins [$iterm getName]] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
             lappend registers $iterm
-        } elseif {![dummy_load $load]} {
-            incr others
+        } elseif {[$master getName] eq $clock_buffer && [string match clkbuf_* [$load getName]] && ![string match clkbuf_macro_* [$load getName]] && ![dummy_load $load]} {
+            lappend buffers $load
         }
     }
-    if {[llength $registers] && $others} {
-        puts "clk_core: [$net getName] drives registers beside other loads and is left as it is"
-    } elseif {[llength $registers]} {
-        lappend groups [list [$inst findITerm A] $registers 0.0]
+    set groups {}
+    if {[llength $registers] && ![llength $buffers]} {
+        lappend groups [list $pin $registers 0.0]
+    } else {
+        foreach iterm $registers {
+            lappend groups [list $iterm [list $iterm] 0.0]
+        }
     }
+    foreach buffer $buffers {
+        lappend groups {*}[clock_groups [[$buffer findITerm Y] getNet] [$buffer findITerm A]]
+    }
+    return $groups
 }
+set groups {}
+foreach entry $gates {
+    set gate [lindex $entry 0]
+    lappend groups {*}[clock_groups [[$gate findITerm GCLK] getNet] [$gate findITerm CLK]]
+}
+foreach iterm [$trunk_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $clock_buffer} continue
+    lappend groups {*}[clock_groups [[$inst findITerm Y] getNet] $iterm]
+}
+puts "clk_core: [llength $groups] sink groups before the macros"
 foreach entry $macro_clocks {
     set buffer [[[lindex $entry 0] getNet] getFirstOutput]
     lappend groups [list [[$buffer getInst] findITerm A] [list [lindex $entry 0]] 0.0]
@@ -323,7 +376,7 @@ foreach entry $macro_clocks {
 # A late group loses the last delay cell in front of it, if it has one and would not then be early.
 set inserted 0
 set removed_delays 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     time_clock_tree
     set late 0.0
     set early {}
@@ -340,7 +393,11 @@ for {set round 0} {$round < 6} {incr round} {
         }
         set driver [[$pin getNet] getFirstOutput]
         if {$arrival > $clock_target + $clock_tolerance && $driver ne "NULL" && [string match clkdelay_* [[$driver getInst] getName]]} {
-            set stage [dict get $delay_cells [[[$driver getInst] getMaster] getName]]
+            # The delay cell's measured delay, not its nominal stage, so that a removal does not
+            # leave the group early again (six rounds on r15's placement swung between 32 and 56
+            # groups early and late with the nominal stage)
+            set delay [$driver getInst]
+            set stage [expr {[clock_arrival [$delay findITerm Y]] - [clock_arrival [$delay findITerm A]]}]
             if {$arrival - $stage >= $clock_target - $clock_tolerance} { lappend overshot $pin }
         }
     }
