@@ -159,3 +159,13 @@ placement estimates. A dash means the stage was not reached.
      - 20,266 after iteration 0, no Rect Only
      - 8,384
      - :doc:`r14_single_width_rule`
+   * - r16
+     - 1bcf960
+     - global route (clock trial on r15's placement)
+     - 0.0
+     - 0.0
+     - 0.8
+     - 0
+     - \-
+     - 8,468
+     - :doc:`r16_clock_groups`
