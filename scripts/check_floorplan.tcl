@@ -181,14 +181,26 @@ set high {}
 foreach layer [dict keys $pin_layers] {
     if {$layer in {M8 M9 Pad}} { lappend high "pin on $layer" }
 }
+# A routed net's wire is decoded path by path; a via counts by its top layer.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [odb::getWireShapes $wire] {
-            if {[[$shape getTechLayer] getName] in {M8 M9 Pad}} { lappend high "[$net getName] routed on M8 or M9"; break }
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set layer [[$decoder getLayer] getName]
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+                set layer [[[$decoder getTechVia] getTopLayer] getName]
+            } elseif {$op == $odb::dbWireDecoder_VIA} {
+                set layer [[[$decoder getVia] getTopLayer] getName]
+            } else {
+                continue
+            }
+            if {$layer in {M8 M9 Pad}} { lappend high "[$net getName] routed on $layer"; break }
         }
     }
     if {[$net getSWires] ne {}} { lappend high "[$net getName] has special wires" }

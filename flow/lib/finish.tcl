@@ -20,6 +20,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+
+# Read the extraction back for each corner
+# Annotated by extract_parasitics alone, the fast corner of r15's report read a hold slack of
+# -37.2 ps where a session of its own read -1.0 ps.
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
 report_stage final
 
 # Stream the GDS and draw the layout
