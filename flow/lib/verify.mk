@@ -26,3 +26,13 @@ cell-report: $(CELL_DATABASE)
 
 # Run the simulations and the cell report with the sign-off checks
 PROJECT_CHECKS += scan-sim reset-sim cell-report
+
+# Prove that the macros' outputs reach no chain while shifting
+# The scan_shift constraints leave hold at the macros' write data untimed on that ground.
+FANOUT_DATABASE ?= $(BUILD_DIR)/final.odb
+.PHONY: shift-fanout
+shift-fanout: $(FANOUT_DATABASE)
+	@mkdir -p $(BUILD_DIR)/reports
+	DATABASE=$(FANOUT_DATABASE) openroad -no_init -exit scripts/shift_macro_fanout.tcl 2>&1 \
+	    | tee $(BUILD_DIR)/reports/shift_macro_fanout.rpt | grep '^shift_macro_fanout'
+PROJECT_CHECKS += shift-fanout
