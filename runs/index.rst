@@ -159,6 +159,16 @@ placement estimates. A dash means the stage was not reached.
      - 20,266 after iteration 0, no Rect Only
      - 8,384
      - :doc:`r14_single_width_rule`
+   * - r15
+     - b0a07d2
+     - GDS and whole sign-off (make)
+     - +10.7 (SS, func)
+     - 0.0
+     - -1.0 (FF, func, 1 endpoint)
+     - 0
+     - 0 router markers; 610 deck markers
+     - 8,211 (sign-off)
+     - :doc:`r15_first_full_pass`
    * - r16
      - 1bcf960
      - global route (clock trial on r15's placement)
