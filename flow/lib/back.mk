@@ -1,22 +1,25 @@
 # Amrum-SPF clock tree, routing and final views
 
-.PHONY: cts groute route finish clock-report
+.PHONY: cts groute route eco finish clock-report
 
 cts: $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_groute.odb
 route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
 finish: $(BUILD_DIR)/final.gds
 
 # Stage inputs, judged by content
 CTS_INPUTS    := $(BUILD_DIR)/4_place.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl flow/lib/scan_restitch.tcl flow/lib/scan_procs.tcl
 GROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/groute.tcl
 ROUTE_INPUTS  := $(BUILD_DIR)/6_groute.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/route.tcl
+ECO_INPUTS    := $(BUILD_DIR)/7_route.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco.tcl
 FINISH_INPUTS := $(BUILD_DIR)/7_route.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/finish.tcl flow/lib/stream_gds.py flow/lib/layout_png.py
 
 # Build each stage's database before hashing it for the next
 $(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb
 $(STAMPS)/groute.hash: $(BUILD_DIR)/5_cts.odb
 $(STAMPS)/route.hash: $(BUILD_DIR)/6_groute.odb
+$(STAMPS)/eco.hash: $(BUILD_DIR)/7_route.odb
 $(STAMPS)/finish.hash: $(BUILD_DIR)/7_route.odb
 
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
@@ -31,16 +34,24 @@ $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(LOGS)/7_route.log | $(PROGRESS)
 
+# The ECO stage repairs design rules, hold and setup on the routed database, on extracted
+# parasitics. It is on trial (r17) and finish does not read its database yet.
+$(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log | $(PROGRESS)
+
 $(BUILD_DIR)/final.gds: $(STAMPS)/finish.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/lib/finish.tcl 2>&1 | tee $(LOGS)/final.log | $(PROGRESS)
 
 # Measure the core clock at each corner, one session a corner
-# CLOCK_DATABASE picks another database, for example the tree's own.
-CLOCK_DATABASE ?= $(BUILD_DIR)/7_route.odb
+# The final database is read with its own extraction. CLOCK_DATABASE picks another database,
+# for example the tree's own, which is then extracted or estimated by the script.
+CLOCK_DATABASE ?= $(BUILD_DIR)/final.odb
+CLOCK_SPEF ?= $(if $(filter $(BUILD_DIR)/final.odb,$(CLOCK_DATABASE)),$(BUILD_DIR)/final.spef)
 clock-report: $(CLOCK_DATABASE)
 	@mkdir -p $(BUILD_DIR)/reports
 	@status=0; for corner in SS TT FF; do \
-	    DATABASE=$(CLOCK_DATABASE) CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	    DATABASE=$(CLOCK_DATABASE) SPEF=$(CLOCK_SPEF) CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 \
 	        | tee $(BUILD_DIR)/reports/clock_$$corner.rpt | grep '^clock_report' || status=1; \
 	done; exit $$status
