@@ -51,7 +51,7 @@ set_output_delay {*}$reg_edge -max 3000 [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[7]}]
 
 # Core clock ports
-set core_inputs [get_ports {in_valid in_data* in_be* in_sop in_eop in_ctx* hit_ready}]
+set core_inputs [get_ports {rst_core_n in_valid in_data* in_be* in_sop in_eop in_ctx* hit_ready}]
 set core_outputs [get_ports {in_ready hit_valid hit_data*}]
 set_input_delay {*}$core_edge -max 3000 $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
@@ -59,23 +59,12 @@ set_output_delay {*}$core_edge -max 3000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # Register port clock ports
-set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set register_inputs [get_ports {rst_reg_n reg_req reg_we reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$reg_edge -max 3000 $register_inputs
 set_input_delay {*}$reg_edge -min 0 $register_inputs
 set_output_delay {*}$reg_edge -max 3000 $register_outputs
 set_output_delay {*}$reg_edge -min 0 $register_outputs
-
-# Bound the reset pins as in the functional mode
-# scan_mode bypasses both reset synchronizers, and the tester holds the pins static while
-# shifting, so what the synchronizers' first stages sample reaches no chain. The pins keep the
-# functional mode's delay bound. Timed against the mean register edge with a 3 ns budget
-# instead, rst_core_n missed setup into u_reg_port's clk_reg synchronizer by 2.5 ns and hold
-# into the first stages by up to 21 ps (r15).
-set_input_delay 0 -clock clk_core [get_ports rst_core_n]
-set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # Leave hold at the macros' write data untimed while shifting
 # With scan_en held at 1 every flop takes its scan input, so what a macro captures on wd_in

@@ -22,13 +22,11 @@ set_global_routing_layer_adjustment M6 0.05
 # The router fails on any overflow left after its congestion iterations.
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_groute_congestion.rpt -verbose
 
-# Repair design rules, setup and hold on global-route parasitics
+# Repair setup and hold on global-route parasitics
 # The detours around the table row and the long nets from the lane channels show only with
-# routed wires; r15, repaired for slew only at placement, had 1,077 pins over 320 ps at SS.
-# Setup keeps a 10 ps guard band and hold 8 ps, and the repaired cells are then legalized and
-# only their nets routed again.
+# routed wires. Setup keeps a 10 ps guard band and hold 8 ps, and the repaired cells are then
+# legalized and only their nets routed again.
 estimate_parasitics -global_routing
-repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
