@@ -6,6 +6,9 @@ Each row is one run of the flow on the full design at GROUPS = 32 and the
 setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
 placement estimates. A dash means the stage was not reached.
 
+``runs/signoff.csv`` is written by ``signoff run --record``; the one committed
+is r15's whole run.
+
 .. list-table::
    :header-rows: 1
 
@@ -179,3 +182,13 @@ placement estimates. A dash means the stage was not reached.
      - \-
      - 8,468
      - :doc:`r16_clock_groups`
+   * - r17
+     - c0a06f4
+     - ECO on r15's routed database (trial, by hand, unfinished)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 705 after ECO iteration 1
+     - \-
+     - :doc:`r17_routed_eco`

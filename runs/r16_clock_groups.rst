@@ -140,4 +140,7 @@ Open
   groups are the north-row macros and gated leaves that no delay cell can
   make earlier. A trunk to the macro row, as the plan draws it, is the
   remedy that this run did not try.
-- No detailed route has this tree yet.
+- No detailed route has this tree yet. One was started by the stage script
+  on this database beside the r17 ECO trial and r15's sign-off run; the
+  kernel killed it for memory 30 minutes in (a detailed route of this design
+  takes 24 to 28 GB, so only one runs at a time on this machine).

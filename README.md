@@ -22,8 +22,8 @@ whole `signoff run` ran on it in both modes at SS, TT and FF (verdict
 SIGNOFF FAIL). Functional setup meets at every corner; what is open is
 listed below, in `signoff/pending` and in the run record
 `runs/r15_first_full_pass.rst`. Later commits change the flow after r15
-(a shift-mode timing exception, a clock tree balanced per leaf,
-design-rule repair at global route, a routed-database ECO stage on trial); the figures below are r15's
+(a shift-mode timing exception, a clock tree balanced per leaf, and a
+routed-database ECO stage on trial); the figures below are r15's
 unless a row names another run.
 
 ## Targets and results
@@ -38,7 +38,7 @@ unless a row names another run.
 | Core clock skew | <= 80 ps | 81.9 ps at SS (open), 74.6 ps at TT, 75.6 ps at FF, extracted | r15, b0a07d2 |
 | | | tree of commit 1bcf960 on r15's placement: 40.0 / 52.9 / 66.7 ps, insertion 349.8 ps at SS, placement estimate | r16, 1bcf960 |
 | Clock slew | <= 60 ps | 61.3 ps at one pin at TT (open) | r15, b0a07d2 |
-| Signal slew | <= 320 ps | 1,077 pins over at SS, worst 598.6 ps (open; repair added at global route in a later commit) | r15, b0a07d2 |
+| Signal slew | <= 320 ps | 1,077 pins over at SS, worst 598.6 ps (open; the ECO stage on trial repairs the 359 nets it finds, r17) | r15, b0a07d2 |
 | Static IR drop per rail | <= 2% | 1.28% VDD, 1.09% VSS | r15, b0a07d2 |
 | Power | | 120.45 mW at TT on the workload | r15, b0a07d2 |
 | SLVT share of cells | <= 25% | 6.4% (2,620 of 40,903) | r15, b0a07d2 |
