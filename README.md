@@ -33,7 +33,7 @@ unless a row names another run.
 | Core clock at SS (0.63 V, 100 C), setup | 909 ps, WNS >= 0 | WNS +10.7 ps, TNS 0 (functional mode); +124.7 ps at TT, +182.5 ps at FF | r15, b0a07d2 |
 | Scan shift mode, setup | 10 ns | -2.5 ns from `rst_core_n` into the register port's clk_reg synchronizer (open) | r15, b0a07d2 |
 | Hold | >= 0 | functional +3.3 ps at SS, +3.6 ps at TT, -1.0 ps at FF (one scan input, open); shift mode -63.7 ps at FF at 2,297 macro write-data pins, and -20.9 ps at SS into the reset synchronizers' first stages (open) | r15, b0a07d2 |
-| | | with the shift-mode exception of the current commit: the write-data misses go, the others stay | r15 database, --only slack |
+| | | with the shift-mode exception of commit 218416b (kept in a4f4f54): the write-data misses go, the others stay | r15 database, `--only slack` at a4f4f54 |
 | Core clock insertion | <= 350 ps | 324.5 ps at SS, 262.7 ps at TT, 236.0 ps at FF, extracted | r15, b0a07d2 |
 | Core clock skew | <= 80 ps | 81.9 ps at SS (open), 74.6 ps at TT, 75.6 ps at FF, extracted | r15, b0a07d2 |
 | | | tree of commit 1bcf960 on r15's placement: 40.0 / 52.9 / 66.7 ps, insertion 349.8 ps at SS, placement estimate | r16, 1bcf960 |
