@@ -24,7 +24,7 @@ listed below, in `signoff/pending` and in the run record
 `runs/r15_first_full_pass.rst`. Later commits change the flow after r15
 (a shift-mode timing exception, a clock tree balanced per leaf, and a
 routed-database ECO stage on trial); the figures below are r15's
-unless a row names another run.
+unless a row names another run. The RTL is frozen at commit ee49c7a.
 
 ## Targets and results
 
