@@ -184,11 +184,11 @@ is r15's whole run.
      - :doc:`r16_clock_groups`
    * - r17
      - c0a06f4
-     - ECO on r15's routed database (trial, by hand, unfinished)
+     - ECO on r15's routed database to GDS (trial, by hand)
+     - met (SS, func)
+     - 0
+     - met (func, every corner)
      - \-
-     - \-
-     - \-
-     - \-
-     - 705 after ECO iteration 1
-     - \-
+     - 0 router markers; deck not run
+     - 33,563 with the macros
      - :doc:`r17_routed_eco`

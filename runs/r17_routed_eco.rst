@@ -54,10 +54,36 @@ the repaired nets read worse after legalization is not yet known.
 Result
 ------
 
-The third trial's router went from 10,186 markers after iteration 0 to 705
-after iteration 1 (about 30 minutes each on eight threads, 29 GB), and was
-still routing when this record was written; no ECO database has been
-finished, extracted or signed off. Its figures go into the next record.
+The third trial's router ended clean after seven iterations (10,186, 705,
+438, 18, 4, 4, 0 markers; 1 h 27 min on eight threads, peak 29.6 GB)::
+
+   eco detailed route: 0 violations
+
+``flow/lib/finish.tcl`` then ran on its database by hand (extraction, GDS),
+and ``signoff run --only slack,electrical,clocks,routing`` on the result
+(commit 51ef2e5's configuration):
+
+- slack: every functional item passes at SS, TT and FF, so r15's one hold
+  miss (-1.0 ps at FF) is gone; the shift mode keeps only the reset-pin
+  misses of the r15 record (setup -2.5 ns into ``u_reg_port``'s clk_reg
+  synchronizer, hold to -21.1 ps into the synchronizers' first stages).
+- electrical: 142 pins over the 320 ps slew limit at SS (r15: 1,077), worst
+  474.5 ps; one at TT and FF (``u_verify[1]``'s capture gate SE pin, 338.7
+  and 345.4 ps).
+
+Project checks on the ECO's final database::
+
+   clock_report: clk_core at SS: 14325 sinks, insertion min 243.1 mean 286.9 max 324.7 ps, skew 81.6 ps
+   clock_report: FAIL clk_core skew 81.6 ps at SS exceeds 80 ps
+   clock_report: clk_core at TT: 14325 sinks, insertion min 188.4 mean 225.4 max 263.0 ps, skew 74.6 ps
+   clock_report: clk_core at FF: 14325 sinks, insertion min 160.6 mean 194.4 max 237.7 ps, skew 77.1 ps
+   cell_report: 41265 standard cells
+   cell_report: SL    2677 cells   6.5%
+   cell_report: 7907 instances banned by the kit update (19.16%)
+
+Design area with the macros 33,563 um2 (r15: 33,533). The ECO's database
+has not had a whole sign-off run (DRC, LVS and the rest not run on it).
 
 The stage is committed as ``make eco``; ``make finish`` still reads
-``7_route.odb`` until an ECO run ends clean and passes sign-off.
+``7_route.odb``, since the stage has ended clean only by hand and the 142
+slew misses left show that one round does not finish the repair.

@@ -23,7 +23,7 @@ SIGNOFF FAIL). Functional setup meets at every corner; what is open is
 listed below, in `signoff/pending` and in the run record
 `runs/r15_first_full_pass.rst`. Later commits change the flow after r15
 (a shift-mode timing exception, a clock tree balanced per leaf, and a
-routed-database ECO stage on trial); the figures below are r15's
+routed-database ECO stage on trial, r17); the figures below are r15's
 unless a row names another run. The RTL is frozen at commit ee49c7a.
 
 ## Targets and results
@@ -34,11 +34,13 @@ unless a row names another run. The RTL is frozen at commit ee49c7a.
 | Scan shift mode, setup | 10 ns | -2.5 ns from `rst_core_n` into the register port's clk_reg synchronizer (open) | r15, b0a07d2 |
 | Hold | >= 0 | functional +3.3 ps at SS, +3.6 ps at TT, -1.0 ps at FF (one scan input, open); shift mode -63.7 ps at FF at 2,297 macro write-data pins, and -20.9 ps at SS into the reset synchronizers' first stages (open) | r15, b0a07d2 |
 | | | with the shift-mode exception of commit 218416b (kept in a4f4f54): the write-data misses go, the others stay | r15 database, `--only slack` at a4f4f54 |
+| | | after the ECO trial on r15's routed database: functional hold met at every corner; shift mode as above | r17, c0a06f4 (by hand), `--only` at 51ef2e5 |
 | Core clock insertion | <= 350 ps | 324.5 ps at SS, 262.7 ps at TT, 236.0 ps at FF, extracted | r15, b0a07d2 |
 | Core clock skew | <= 80 ps | 81.9 ps at SS (open), 74.6 ps at TT, 75.6 ps at FF, extracted | r15, b0a07d2 |
 | | | tree of commit 1bcf960 on r15's placement: 40.0 / 52.9 / 66.7 ps, insertion 349.8 ps at SS, placement estimate | r16, 1bcf960 |
 | Clock slew | <= 60 ps | 61.3 ps at one pin at TT (open) | r15, b0a07d2 |
-| Signal slew | <= 320 ps | 1,077 pins over at SS, worst 598.6 ps (open; the ECO stage on trial repairs the 359 nets it finds, r17) | r15, b0a07d2 |
+| Signal slew | <= 320 ps | 1,077 pins over at SS, worst 598.6 ps (open) | r15, b0a07d2 |
+| | | 142 pins over at SS, worst 474.5 ps, one at TT and FF, after the ECO trial | r17, c0a06f4 (by hand) |
 | Static IR drop per rail | <= 2% | 1.28% VDD, 1.09% VSS | r15, b0a07d2 |
 | Power | | 120.45 mW at TT on the workload | r15, b0a07d2 |
 | SLVT share of cells | <= 25% | 6.4% (2,620 of 40,903) | r15, b0a07d2 |
