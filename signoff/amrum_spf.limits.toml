@@ -1,7 +1,7 @@
 # Amrum-SPF block: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 84000
 
 [limits]
 ir_drop_pct = 2.0
@@ -78,3 +78,9 @@ min = 7.9
 [[goal]]
 figure = "scan_gbps"
 value = "bench_scan_bytes_per_cycle * 8 / period_ns"
+
+# Outline fixed at RTL freeze: 52% utilization of a 2:1 core, die 359.154 x 181.710 um
+[[goal]]
+figure = "die_area_um2"
+min = 64600
+max = 65900
