@@ -15,6 +15,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Hold both reset pins inactive
+# The tester keeps them static while shifting, and with scan_en high every flop takes its scan
+# input, so the reset paths carry no shift data. Their 909 ps crossing bound applies in func only.
+set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
+
 # Derate cells and nets
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -47,12 +47,6 @@ modes = ["func"]
 reason = "each reset pin is asserted and released through two-flop synchronizers of its own clock (u_core_reset_sync, u_in_reset_sync, u_hit_reset_sync on clk_core, u_reg_reset_sync on clk_reg)"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["scan_shift"]
-reason = "scan_mode bypasses both reset synchronizers, and the reset pins are held static by the tester while shifting"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request"]
 reason = "register port request, held until acknowledged, into clk_core through u_regs.u_request_sync"
