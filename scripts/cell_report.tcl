@@ -9,6 +9,12 @@ if {![file exists $database]} {
 }
 read_db $database
 
+# Take the kit update's banned cells from the flow's settings
+source flow/amrum_spf/setup.tcl
+set banned_names [dict create]
+foreach name $banned_cells { dict set banned_names $name 1 }
+puts "cell_report: [llength $banned_cells] cells banned by the kit update: [join $banned_cells {, }]"
+
 # Count standard cells by threshold voltage
 # Taps, fill and decap are physical only and are left out of every count.
 set counts [dict create L 0 R 0 SL 0]
@@ -32,8 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr total
 
     # Count what the kit update bans
-    # Drive-1 buffers and inverters of every threshold voltage, and SLVT XOR and XNOR cells.
-    if {[regexp {^(BUFx1|INVx1)_} $name] || ($tag eq "SL" && [regexp {^X(N)?OR} $name])} {
+    if {[dict exists $banned_names $name]} {
         incr banned
         dict incr banned_masters $name
     }
@@ -49,10 +54,22 @@ dict for {name count} $banned_masters {
     puts [format "cell_report:    %-24s %6d" $name $count]
 }
 
-# Hold the SLVT share to its limit
+# Hold the SLVT share to its limit and the banned cells to none
+set status 0
 set slvt_pct [expr {100.0 * [dict get $counts SL] / $total}]
 if {$slvt_pct > $slvt_limit_pct} {
     puts [format "cell_report: FAIL SLVT share %.1f%% exceeds %.1f%%" $slvt_pct $slvt_limit_pct]
-    exit 1
+    set status 1
+} else {
+    puts [format "cell_report: PASS SLVT share %.1f%% within %.1f%%" $slvt_pct $slvt_limit_pct]
 }
-puts [format "cell_report: PASS SLVT share %.1f%% within %.1f%%" $slvt_pct $slvt_limit_pct]
+if {![llength $banned_cells]} {
+    puts "cell_report: FAIL no banned cells found in the Liberty files"
+    set status 1
+} elseif {$banned} {
+    puts "cell_report: FAIL $banned instances of cells that the kit update bans"
+    set status 1
+} else {
+    puts "cell_report: PASS no instance of a cell that the kit update bans"
+}
+exit $status

@@ -49,6 +49,13 @@ set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
     DFFHQx4_* DFFLQx4_* DFFLQNx* DHLx* DLLx*
 }
+
+# Bar the cells that the kit update bans
+# The update was announced before the first closure, so synthesis, every repair, the tree and hold
+# fixing leave them out, and the frozen database holds none.
+source flow/lib/kit_update_cells.tcl
+set banned_cells [kit_update_banned_cells $cell_libs(TT)]
+lappend dont_use_cells {*}$banned_cells
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
 set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
