@@ -28,8 +28,9 @@ foreach lib [concat $libs $macro_libs] {
 }
 
 # Read the design
+# Infer no memories from unpacked arrays, because Yosys widens their words into rows, and flops named after a row would mean other bits of the array.
 set rtl_files $::env(RTL_FILES)
-read_slang --keep-hierarchy --top $design {*}$rtl_files
+read_slang --keep-hierarchy --no-implicit-memories --top $design {*}$rtl_files
 hierarchy -check -top $design
 
 # Drop the immediate assertions, which are for simulation only
