@@ -7,7 +7,9 @@ through it and reported only faults they could show, each with its failing
 case. The architecture was then fixed. The table gives each finding, its
 severity, the fix or the reason for none, and the testbench run or flow run
 that covers it. Testbench runs are named by their plusargs. Any later change
-to the architecture is reviewed in the same way and added here.
+to the architecture is reviewed in the same way and added here. Findings R14
+to R18 come from the first full pass (run r15), and R19 to R21 from the review
+of the revised closure and ECO flow against the budgets.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +148,89 @@ to the architecture is reviewed in the same way and added here.
        otherwise.
      - ``+test=registers``, phase that reads ROW_RESULT after scanning, after
        a write command and after a core reset
+   * - R14
+     - The first full pass (r15) holds 8,101 of its 40,903 instances (19.8%)
+       in cells that the kit update bans, nearly all ``INVx1`` behind the
+       QN-only scan flops. Replacing them alone would change more than the
+       15% of instances that the ECO may change.
+     - high
+     - The update was announced before the first closure, so synthesis,
+       every repair, the clock tree and hold fixing leave the named cells
+       out. The list is derived once from the Liberty cell names and shared
+       by the flow and the ECO. The frozen database holds no banned instance.
+     - ``make cell-report`` on the first closure run's final database
+       (banned instances 0), the ECO's count of changed instances (under
+       15%)
+   * - R15
+     - Shift mode. ``rst_core_n`` carried the 3 ns shift input budget into
+       the ``clk_reg`` synchronizer in ``u_reg_port``, which is bounded at
+       0.909 ns as a crossing. Setup missed by 2.5 ns, and hold missed by
+       20.9 ps at the first stages of the synchronizers.
+     - high
+     - Both reset pins are held inactive by case analysis in
+       ``scan_shift``, because the tester keeps them static while shifting
+       and ``scan_mode`` bypasses the synchronizers. Their maximum delay
+       applies in ``func`` only.
+     - Whole ``signoff`` run, ``slack`` and ``crossings`` in ``scan_shift``.
+       On the database of r17, ``slack`` passes 36 of its 37 items with both
+       shift-mode misses gone, and ``crossings`` passes 8 of 8.
+   * - R16
+     - In r15, 1,077 pins exceed the 320 ps slew limit at SS. No stage after
+       placement repaired design rules, and a routed-database ECO that
+       rerouted its neighbours' nets took 1 h 27 min. The kit update adds 6
+       to 10% capacitance on top.
+     - medium
+     - Slew, capacitance and fanout are repaired after the clock tree and at
+       global route on that stage's parasitics at the slow corner, with a
+       10% slew and capacitance margin. The routed-database ECO is left only
+       the last few.
+     - ``signoff`` electrical check at every corner, on ``amrum_spf`` and
+       ``amrum_spf_eco``
+   * - R17
+     - In r15 the DRC deck reports 610 markers (M6.W.2, V7.M7.EN.1) at the
+       grid's M5-to-M8 via stacks in 137 of 684 windows, and the count over
+       the whole die is larger.
+     - medium
+     - The M6 and M7 landings of every stack are drawn within the deck's
+       widths and enclosures, as straps or limited cut arrays.
+     - ``signoff`` drc check over the whole die
+   * - R18
+     - The ``signoff`` rtl check finds 42 registers of the candidate queue's
+       two-dimensional count arrays that differ or have no partner, and 106
+       undecided, while gatesim and equiv pass. Either the netlist differs
+       from the RTL or synthesis lost the register names.
+     - medium
+     - Synthesis keeps the flop names. The RTL is changed only if the report
+       then shows a real difference.
+     - ``signoff`` rtl check
+   * - R19
+     - The die of r15 is 359.154 x 181.710 um, or 1.977:1 instead of 2:1.
+       The 52% utilization held only for the synthesized area, and routed
+       utilization was 53.3%, which the specification did not state.
+     - medium
+     - The die is exactly 2:1 around a core at 52% of the synthesized cells
+       (flops counted as their scan twins) and the macros, 361.800 x 180.900
+       um. Routed utilization is reported beside the floorplan figure.
+     - ``make check-floorplan`` (outline 2:1 within 0.5%, utilization at the
+       floorplan 52% within 1.5 points), goal on ``die_area_um2``
+   * - R20
+     - A flat setup guard of 15 ps. The lane address run is about 400 um of
+       M3 with a buffer every 100 um, and about 150 ps of it scales with
+       wire capacitance. Under the kit update it loses 16 to 23 ps, so it
+       misses as soon as the ECO starts.
+     - medium
+     - Setup repair keeps 30 ps. Before freezing, the first closure is timed
+       again with the kit update's scaled extraction rules, where setup,
+       insertion, skew and clock-pin slew must meet the specification or
+       miss only by what the ECO repairs with a few hundred instances.
+     - What-if timing run (``make whatif``) on the first closure run's
+       database, recorded in ``runs/``
+   * - R21
+     - Clock-pin slew had no guard band. r15 reaches 61.3 ps against the
+       60 ps limit at TT, and leaf nets with stubs on M1 to M4 gain another
+       3 to 5% under the kit update.
+     - medium
+     - Leaves are built to at most 54 ps at TT and checked again with the
+       scaled extraction.
+     - ``signoff`` clocks check on ``amrum_spf`` and ``amrum_spf_eco``,
+       ``make clock-report`` (clock-pin slew at TT), the what-if run

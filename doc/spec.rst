@@ -386,8 +386,8 @@ The block has two modes.
 Mode             Settings
 ===============  ==========================================================
 ``func``         ``scan_en`` = 0 and ``scan_mode`` = 0 by case analysis
-``scan_shift``   ``scan_en`` = 1 and ``scan_mode`` = 1 by case analysis, both
-                 clocks at the scan shift period
+``scan_shift``   ``scan_en``, ``scan_mode``, ``rst_core_n`` and ``rst_reg_n``
+                 = 1 by case analysis, both clocks at the scan shift period
 ===============  ==========================================================
 
 ``scan_mode`` bypasses all four reset synchronizers, and the reset pins then
@@ -437,20 +437,22 @@ Clocking
 register port pins. The two clocks are asynchronous, and every path between
 them is one of the crossings below.
 
-============================  ========================  ====================
-Item                          Limit                     First closure target
-============================  ========================  ====================
-``clk_core`` insertion delay  at most 350 ps            at most 340 ps
-``clk_core`` skew             at most 80 ps             at most 80 ps
-Setup slack at SS             0                         at least 15 ps
-============================  ========================  ====================
+============================  ==============  ====================================
+Item                          Limit           First closure target
+============================  ==============  ====================================
+``clk_core`` insertion delay  at most 350 ps  at most 340 ps
+``clk_core`` skew             at most 80 ps   at most 72 ps at SS, TT and FF, on
+                                              extracted parasitics
+Clock-pin slew at TT          at most 60 ps   at most 54 ps
+Setup slack at SS             0               at least 15 ps
+============================  ==============  ====================================
 
 Insertion and skew include the macro clock pins, which sit at the top of each
 macro's pin edge, along the north edge of the die. The farthest sinks are
 therefore the clock pins of lanes 0 and 7, about 300 um (Manhattan) from the
-clock pin. The first closure keeps 10 ps of insertion delay and 15 ps of setup
-slack in hand for the kit update, which raises wire capacitance by 10% on M1
-to M4 and 6% on M5 to M7. The limits themselves stay the specification's.
+clock pin. The limits are the specification's and hold for the ECO on the
+updated kit as well. The first closure targets leave a guard band for that
+update, derived below.
 
 Every datapath register group that loads only on a beat, a candidate or a
 row has its own clock gate (``spf_clock_gate``). This covers the input
@@ -472,11 +474,53 @@ macro then sits at the same depth as its capture registers, which a tree of
 its own would not, and its load stays off their net. Useful skew is not used,
 since it cannot rescue the macro-to-flop paths within the insertion limit.
 
+Guard band for the kit update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit update raises capacitance per unit length by 10% on M1 to M4 and by
+6% on M5 to M7, with resistance unchanged. The upper tree runs on M5 to M7,
+and the leaf nets, which end in stubs on M1 to M4, gain 3 to 5% in clock-pin
+slew. A leaf built to 54 ps at TT therefore stays below about 57 ps, under the
+60 ps limit. The leaves gather at most 20 sinks within 24 um to hold that
+figure. Insertion and skew keep 10 ps and 8 ps of their limits in hand.
+
+A flat setup guard is not enough, because the update costs wire-dominated
+paths more than 15 ps. The lane address run from the west input register to
+lane 7 is about 400 um of M3 with a buffer every 100 um, and about 150 ps of
+its delay scales with wire capacitance. Under the update it loses 16 to
+23 ps. The first closure is therefore also timed with the kit update's scaled
+extraction rules (the what-if run, ``make whatif``). There, setup, insertion,
+skew and clock-pin slew should meet the specification, or miss it only by
+what the ECO can repair with a few hundred instances.
+
+Every repair of slew, capacitance and fanout keeps a 10% margin on slew and
+capacitance, from placement to the routed-database ECO, so that the added
+capacitance does not push a repaired net over its limit. Timing repair keeps
+the margins in the table.
+
+==================================  ============  ===========
+Stage                               Setup margin  Hold margin
+==================================  ============  ===========
+Clock tree                          30 ps         15 ps
+Global route                        30 ps         20 ps
+Routed-database ECO stage           15 ps         5 ps
+==================================  ============  ===========
+
+Setup keeps twice the 15 ps target on estimated parasitics, because the
+update costs wire-dominated paths up to 23 ps. Hold keeps 15 ps at the tree
+for extraction and for flat timing at the top level, and 20 ps at global
+route, because the extraction of run r15 read the hold of a scan chain hop
+9 ps worse than its global route had. The routed-database ECO stage is the
+first closure's last repair, on extracted parasitics, and it keeps the setup
+target and 5 ps of hold.
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
 The exceptions are listed here with their reasons. The crossing exceptions
-apply in both modes, the others in ``func`` only.
+apply in both modes. The reset pins' bound and the staging multicycle apply
+in ``func`` only, and the hold exception at the macros' write data in
+``scan_shift`` only.
 
 .. list-table::
    :header-rows: 1
@@ -489,13 +533,18 @@ apply in both modes, the others in ``func`` only.
        false path for hold. The clocks are asynchronous. Every such path ends
        at a two-flop synchronizer or at a register that samples it only while
        it is stable. The bound is derived under Crossings below.
-   * - From the ``rst_core_n`` and ``rst_reg_n`` pins
+   * - From the ``rst_core_n`` and ``rst_reg_n`` pins, in ``func``
      - ``set_max_delay`` of 0.909 ns with ``-ignore_clock_latency``, and a
        false path for hold. Both edges of each pin pass its two-flop
        synchronizers, so only a delay bound applies. An input delay of 0 on
        the pin's own clock gives the first stage a clocked path for the
        unconstrained-endpoint check, and the maximum delay replaces its setup
        check.
+   * - ``rst_core_n`` and ``rst_reg_n`` in ``scan_shift``
+     - Held at 1 by ``set_case_analysis``, with no bound. The tester keeps
+       both pins inactive and static while shifting, and with ``scan_en``
+       high every flop takes its scan input, so the reset paths carry no
+       shift data.
    * - From the row staging registers (``u_lane*.u_ctrl`` and
        ``u_verify*.u_engine``) to ``wd_in`` of every macro
      - Multicycle ``-setup 2`` and ``-hold 2``, so hold is checked at the
@@ -505,6 +554,15 @@ apply in both modes, the others in ``func`` only.
        within two cycles of a write strobe, so no write strobe falls on the
        edge at which the staging changes. The 2,304 macro write-data pins
        then need no hold buffers.
+   * - To ``wd_in`` of every macro, in ``scan_shift``
+     - False path for hold. With ``scan_en`` held at 1 every flop takes its
+       scan input, so what a macro captures on ``wd_in`` reaches no chain.
+       The macros' outputs end only at flop data inputs that shifting
+       deselects, at clock gate enables or at macro inputs, which
+       ``make shift-fanout`` proves on the netlist. The row staging shifts
+       every cycle in this mode, so the functional multicycle does not apply.
+       Without the exception, r15 missed hold at 2,297 ``wd_in`` pins by up
+       to 64 ps at FF.
 
 Two further settings look like exceptions but are not. The scan ports have
 port budgets in ``func`` instead of a false path. They carry no function with
@@ -519,13 +577,16 @@ typical only.
 Floorplan
 ---------
 
-The outline is a rectangle with a 2:1 aspect ratio, long side horizontal, at
-52% utilization (standard cells and macros over the core area). The data flow
-runs west to east.
+The die is a 2:1 rectangle with the long side horizontal, sized around a
+core at 52% utilization. The utilization counts the synthesized standard
+cells, with every flop as its scan twin, and the macros. The sizing is derived
+under Sizes and margins. Routed utilization is higher by the clock tree,
+repair and taps, and the floorplan check reports it beside the floorplan
+figure. The data flow runs west to east.
 
 * The eight table macros form one row flush with the north edge of the core
   (to the nearest row), in lane order from west to east, centred with about
-  8.8 um to spare on each side. They stand in facing pairs (0 and 1, 2 and
+  10.1 um to spare on each side. They stand in facing pairs (0 and 1, 2 and
   3, 4 and 5, 6 and 7). Even lanes are mirrored with their pins facing east, odd lanes keep
   their pins facing west, and each pair faces a channel of 17 um. The
   channel holds both lanes' capture registers beside ``rd_out``, the row
@@ -613,21 +674,33 @@ Item                                                Area (um2)
 ==================================================  ===============
 8 table macros, 33.25 x 84.0                        22,344
 2 fragment macros, 16.72 x 84.0                     2,809
-Standard cells at synthesis, flops as scan flops    7,540
-Total                                               32,693
-Core at 52% utilization                             62,871
-Core as built, 354.834 x 177.390                    62,944
+Standard cells at synthesis, flops as scan flops    7,653
+Total                                               32,806
+Core at 52% utilization                             63,088
+Core as built, 357.480 x 176.580                    63,124
+Die, 361.800 x 180.900                              65,450
 ==================================================  ===============
 
-A 2:1 core of 62,871 um2 is 177.30 um tall. The script rounds the height up to
-a whole number of 0.27 um rows (657 rows, 177.390 um) and the width up to a
-whole number of sites (354.834 um). A margin of 2.16 um on each side gives a
-die of 359.154 x 181.710 um. After placement, with the flow's buffers, the
-check reports 52.5% utilization. The outline is fixed at RTL freeze.
+The die is exactly twice as wide as it is high, and it keeps a core margin m
+of 2.16 um on every side. For a core area A at 52%, the flow
+(``flow/lib/floorplan.tcl``) solves
+
+.. math::
+
+   (2H - 2m)(H - 2m) = A
+
+for the die height H, which gives 180.85 um. It then rounds the core height
+up to whole rows of 0.27 um (654 rows, 176.580 um), makes the die exactly
+twice as wide as it is high (361.800 x 180.900 um), and cuts the core width
+down to whole sites of 0.054 um (357.480 um). The cells and macros then fill
+52.0% of the core, and the die area of 65,450 um2 lies within the goal of
+64,600 to 65,900 um2. Routed utilization is higher by the clock tree, repair
+and taps, and ``make check-floorplan`` reports it beside the floorplan
+figure. The outline is fixed at RTL freeze.
 
 The table row is four pairs of 2 x 33.25 um with a 17 um channel, plus three
 1.08 um gaps between the backs of the pairs, or 337.2 um. It is centred on
-the north edge with about 8.8 um to spare on each side. Those end pieces,
+the north edge with about 10.1 um to spare on each side. Those end pieces,
 and any row piece under 14 um wide, get no rows, because the tap cell
 inserter leaves such pieces without a tap. The channels were 12 um at
 first. With 12 um channels each held about 3,150 cells and 13,500 pins
@@ -646,7 +719,7 @@ of lane 6, about 60 um from the east edge of the core.
 
 The core is at least 172 um tall, so that the banks fit under the table row
 with a 4 um gap. At 2:1 and 52% that floor is reached when the cells fall
-below about 5,600 um2, and the utilization would then drop below 52%.
+below about 6,000 um2, and the utilization would then drop below 52%.
 
 Candidate queue
 ~~~~~~~~~~~~~~~
@@ -706,9 +779,9 @@ they are used. In the other direction the read data are loaded into
 ``clk_core`` registers on the edge that raises the acknowledge, and
 ``spf_reg_port`` captures them two ``clk_reg`` edges (10 ns) after it first
 samples the acknowledge. Here 0.909 ns leaves a wide margin. The same bound
-applies to the core reset state into ``clk_reg`` and to the reset pins into
-their synchronizers. Each crossing is a single bit through ``spf_sync``, or a
-bus that is qualified by one.
+applies to the core reset state into ``clk_reg`` and, in ``func``, to the
+reset pins into their synchronizers. Each crossing is a single bit through
+``spf_sync``, or a bus that is qualified by one.
 
 Table read
 ~~~~~~~~~~
@@ -777,6 +850,38 @@ Units shorter than about 17 beats (136 bytes) thus use up the candidate rate
 on their start alone.
 
 
+Kit update
+----------
+
+After the first closure, the block is re-closed by ECO on the updated kit.
+The update raises wire capacitance, for which the first closure keeps the
+guard band described under Clocking, and it bans some cells of the installed
+kit.
+
+===================  ==================  =================
+Banned cell          Threshold voltage   Drive
+===================  ==================  =================
+``INVx1``            R, L and SL         x1
+``XOR2``, ``XNOR2``  SL                  xp5, x1 and x2
+===================  ==================  =================
+
+The kit has no buffer at drive 1 (its smallest is ``BUFx2``), so no buffer is
+banned. Other cells below drive 1 (xp33, xp5 and xp67, the ``HB*xp67`` delay
+cells among them), the adders and the cells of the SRAM flavour are not named
+and stay allowed. ``flow/lib/kit_update_cells.tcl`` derives the list from the
+Liberty cell names, as the buffers and inverters at drive x1 in every
+threshold voltage and the SLVT XOR2 and XNOR2 cells. The flow's settings and
+the ECO's kit-update script share it.
+
+The first full pass (r15) had 8,101 of its 40,903 instances (19.8%) in
+banned cells, almost all ``INVx1`` behind the QN-only scan flops. Replacing
+them alone would take more than the 15% of instances that the ECO may change.
+The update was announced before the first closure, so synthesis, every
+repair, the clock tree and hold fixing leave the banned cells out, and the
+frozen database holds none. ``make cell-report`` fails on any banned
+instance.
+
+
 Checks
 ------
 
@@ -799,17 +904,30 @@ it runs.
        ``hit_valid``, ``reg_ack`` or ``scan_out`` is unknown after its reset.
    * - ``scripts/clock_report.tcl`` (``make clock-report``)
      - Measures ``clk_core`` insertion and skew at SS, TT and FF on the
-       routed database. It fails above 350 ps or 80 ps and warns above the
-       340 ps first-closure target.
+       routed database's extraction, and the worst register clock-pin slew
+       of each clock. It fails above 350 ps of insertion or 80 ps of skew,
+       and reports the first closure targets (340 ps, 72 ps and 54 ps of
+       clock-pin slew at TT) beside. The clock-pin slew limit itself is held
+       by the ``signoff`` clocks check.
    * - ``scripts/check_floorplan.tcl`` (``make check-floorplan``)
      - Holds the placed database and the flow settings to the floorplan and
-       scan targets: outline, utilization within 47% to 57%, macro count and
-       orientation, keep-outs, pin sides, routing layers and the eight
-       chains.
-   * - ``scripts/cell_report.tcl`` (run in ``openroad`` with
-       ``CELL_DATABASE`` set)
-     - Counts the standard cells by threshold voltage, fails above 25% SLVT,
-       and counts the instances that the kit update bans.
+       scan targets: outline 2:1 within 0.5%, utilization at the floorplan
+       52% within 1.5 points, macro count and orientation, keep-outs, pin
+       sides, routing layers and the eight chains. It reports placed and
+       routed utilization beside.
+   * - ``scripts/cell_report.tcl`` (``make cell-report``)
+     - Counts the standard cells by threshold voltage and fails above 25%
+       SLVT or on any instance of a cell that the kit update bans.
+   * - ``scripts/shift_macro_fanout.tcl`` (``make shift-fanout``)
+     - Follows every macro output through the logic and fails if it reaches
+       anything but a scan flop's data input, a clock gate enable or a macro
+       input.
+   * - ``flow/lib/whatif_timing.tcl`` (``make whatif``)
+     - Extracts a routed database with the kit update's scaled rules, times
+       setup at SS and runs the clock report at SS, TT and FF on that
+       extraction. It fails when setup, insertion, skew or clock-pin slew at
+       TT misses the specification's limit, and reports the first closure
+       targets beside.
 
-``make signoff`` runs ``clock-report`` and ``check-floorplan`` after the
+``make signoff`` runs every check in the table except ``whatif`` after the
 ``signoff`` command. CI runs ``check-floorplan`` on the placed design.
