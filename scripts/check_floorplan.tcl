@@ -40,9 +40,9 @@ verdict settings [expr {$core_utilization == 0.52 && $core_aspect == 2.0 && $sig
     "core_utilization $core_utilization, core_aspect $core_aspect, signal_layers $signal_layers"
 
 # Check the outline
-# Rows snap the height to 0.27 um and sites the width to 0.054 um, so 2% is allowed.
 set ratio [expr {$die_width / $die_height}]
-verdict outline [expr {abs($ratio - 2.0) <= 0.04}] [format "die %.3f x %.3f um, %.3f:1, long side horizontal" $die_width $die_height $ratio]
+verdict outline [expr {abs($ratio - 2.0) <= 0.005 * 2.0}] \
+    [format "die %.3f x %.3f um (%.0f um2), %.4f:1, long side horizontal, 0.5%% allowed" $die_width $die_height [expr {$die_width * $die_height}] $ratio]
 
 # Sort instances
 set macros {}
@@ -62,12 +62,49 @@ foreach inst [$block getInsts] {
 }
 verdict placed [expr {$unplaced == 0}] "$unplaced standard cells unplaced"
 
-# Check utilization
-# Cells, taps and macros over the core, 52% planned. Five points either way are allowed: past
-# that, synthesis has moved far enough from the estimate that the outline must be resized.
+# Check utilization at the floorplan
+# The core is sized for the synthesized cells, flops counted as their scan twins, and the macros
+# at 52%. Taps come after sizing and are left out. The floorplan database is opened beside the
+# placed one.
+set floorplan_path [expr {[info exists ::env(FLOORPLAN_DATABASE)] ? $::env(FLOORPLAN_DATABASE) : "$build_dir/2_floorplan.odb"}]
+if {[file exists $floorplan_path]} {
+    set floorplan_db [odb::dbDatabase_create]
+    odb::read_db $floorplan_db $floorplan_path
+    set synth_area 0.0
+    foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+        set master [$inst getMaster]
+        if {[string match TAPCELL* [$master getName]]} continue
+        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+            set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        }
+        set synth_area [expr {$synth_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set floorplan_utilization [expr {100.0 * $synth_area / $core_area}]
+    verdict utilization [expr {abs($floorplan_utilization - 52.0) <= 1.5}] \
+        [format "%.1f%% at the floorplan (synthesized cells as scan twins and macros %.0f um2, core %.0f um2), band 50.5 to 53.5%%" \
+            $floorplan_utilization $synth_area $core_area]
+} else {
+    verdict utilization 0 "floorplan database $floorplan_path is missing"
+}
+
+# Report utilization after placement and routing
+# These grow by the tree, repair and taps, and are reported beside the floorplan's figure.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {abs($utilization - 52.0) <= 5.0}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), band 47 to 57%%" $utilization $cell_area $macro_area $core_area]
+puts [format "INFO placed utilization: %.1f%% (cells and taps %.0f um2, macros %.0f um2) in %s" $utilization $cell_area $macro_area $database]
+set routed_path [expr {[info exists ::env(ROUTED_DATABASE)] ? $::env(ROUTED_DATABASE) : "$build_dir/final.odb"}]
+if {[file exists $routed_path]} {
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $routed_path
+    set routed_area 0.0
+    foreach inst [[[$routed_db getChip] getBlock] getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+        set routed_area [expr {$routed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    puts [format "INFO routed utilization: %.1f%% (cells, taps and macros %.0f um2) in %s" [expr {100.0 * $routed_area / $core_area}] $routed_area $routed_path]
+} else {
+    puts "INFO routed utilization: not measured, $routed_path is missing"
+}
 
 # Find the macros by instance name
 set tables {}

@@ -24,18 +24,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the target utilization, snapped to sites and rows
+# Size the die at the aspect ratio around a core at the target utilization
+# The die height solves (aspect * H - 2 m) (H - 2 m) = core area for the margin m. The core height
+# is then rounded up to whole rows and the die follows it exactly, so the die keeps the ratio
+# and the core's width is cut down to whole sites, which leaves the east margin up to a site wider.
 set row_height 0.270
 set site_width 0.054
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {max(sqrt($core_area / $core_aspect), $core_min_height)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+set margin_sum [expr {2 * $core_margin * (1 + $core_aspect)}]
+set die_height [expr {($margin_sum + sqrt($margin_sum ** 2 - 4 * $core_aspect * (4 * $core_margin ** 2 - $core_area))) / (2 * $core_aspect)}]
+set core_height [expr {max($die_height - 2 * $core_margin, $core_min_height)}]
+set core_height [expr {ceil($core_height / $row_height - 1e-9) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {round($die_height * $core_aspect * 1000) / 1000.0}]
+set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width + 1e-9) * $site_width}]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 # Create the die, rows and tracks
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
