@@ -117,10 +117,12 @@ signoff: finish
 	done; \
 	exit $$status
 
+# The whole run writes its figures to runs/signoff.csv
+SIGNOFF_ARGS ?= --record
 signoff-run:
-	$(call run_signoff,,$(LOGS)/signoff.log,OPEN|PASS)
+	$(call run_signoff,$(SIGNOFF_ARGS),$(LOGS)/signoff.log,OPEN|PASS)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-include flow/lib/back.mk flow/lib/power.mk flow/lib/verify.mk
+include flow/lib/back.mk flow/lib/power.mk flow/lib/verify.mk flow/lib/kit_update.mk
