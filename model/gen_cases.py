@@ -593,6 +593,28 @@ def flood():
     case.send(quiet_unit(3, []))
     assert case.model.last_count == 0
     case.idle_check()
+
+    # count windows in which many groups pass together
+    # Each unit is one beat of a single byte value whose row holds the same vector at every position, so each of its
+    # eight windows is a candidate in every group of the vector. The other groups get empty fragments to keep the
+    # records known.
+    case.phase("group counts")
+    case.write(ADDR_CTRL, 0)
+    case.write(ADDR_FLOOD_LIMIT, MASK32)
+    case.write(ADDR_STATUS, STATUS_FLOOD)
+    case.load_fragments(fragments, [group for group in range(32) if group not in (5, 30, 31)])
+    vectors = [0xFFFFFFFF, 0x03030303, 0x55555555, 0xAAAAAAAA, 0x0F0F0F0F, 0xF0F0F0F0, 0xBF7FFEFD, 0x80402010]
+    vectors += [rng.getrandbits(32) & ~(1 << 30) for _ in range(8)]
+    rows = range(0x01, 0x01 + len(vectors))
+    for row, vector in zip(rows, vectors):
+        table[row] = [vector] * 8
+    case.load_table(table, rows)
+    case.write(ADDR_CTRL, 1)
+    for row in rows:
+        before = case.model.candidates
+        case.send(split_beats([row] * 8, 0xC00 + row))
+        assert case.model.candidates - before == 8 * bin(table[row][0]).count("1")
+        case.idle_check()
     case.finish()
 
 
@@ -884,10 +906,20 @@ def registers():
     # row commands that must be ignored
     case.phase("cmd error")
     spare_row = ord("#")
+
+    # leave a lane as the source of the last read, with its row still captured
+    case.write(ADDR_CTRL, 0)
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, spare_row, 2))
+    case.write(ADDR_CTRL, 1)
     case.read(ADDR_STATUS, mask=0xF)
     case.stage([0xFFFFFFFF] * 8)
     case.write(ADDR_ROW_CMD, row_command(OP_TABLE_WRITE, spare_row))
     case.read(ADDR_STATUS, mask=0xF)
+
+    # check that a read ignored while enabled returns no row
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, spare_row, 1))
+    for p in range(8):
+        case.read(ADDR_ROW_RESULT + p)
     case.write(ADDR_STATUS, 0)
     case.read(ADDR_STATUS, mask=0xF)
     case.write(ADDR_STATUS, STATUS_CMD_ERROR)
@@ -899,6 +931,12 @@ def registers():
     case.write(ADDR_ROW_CMD, row_command(OP_TABLE_WRITE, spare_row))
     case.read(ADDR_STATUS, STATUS_CMD_ERROR, 0xF)
     case.write(ADDR_ROW_CMD, row_command(OP_FRAGMENT_WRITE, spare_row, 0))
+
+    # check that ignored reads return no row while records wait
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, spare_row, 2))
+    case.write(ADDR_ROW_CMD, row_command(OP_FRAGMENT_READ, spare_row, 0))
+    for p in range(8):
+        case.read(ADDR_ROW_RESULT + p)
     case.hit_ready(HIT_READY_HIGH)
     case.idle_check()
     case.write(ADDR_STATUS, STATUS_CMD_ERROR)
@@ -947,15 +985,28 @@ def registers():
     case.write(ADDR_CTRL, 0)
     read_result([0] * 8)
 
+    # check that ignored row commands leave the row held
+    # With ENABLE at 0 and the block idle, only a fragment command with a select of 2 to 7 is ignored.
+    case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 5))
+    read_result(words)
+    for op, select in ((OP_FRAGMENT_READ, 2), (OP_FRAGMENT_WRITE, 7), (OP_FRAGMENT_READ, 4)):
+        case.write(ADDR_ROW_CMD, row_command(op, frag_row, select))
+        case.read(ADDR_STATUS, mask=0xF)
+        read_result(words)
+    case.write(ADDR_STATUS, STATUS_CMD_ERROR)
+
     # a table write after a read
     case.write(ADDR_ROW_CMD, row_command(OP_TABLE_READ, row, 3))
     read_result(words)
     case.write(ADDR_ROW_CMD, row_command(OP_TABLE_WRITE, row))
     read_result([0] * 8)
 
-    # a fragment read, then ENABLE
+    # a fragment read, an ignored fragment command, then ENABLE
     case.write(ADDR_ROW_CMD, row_command(OP_FRAGMENT_READ, frag_row, 1))
     read_result(fragment_words(case.model.fragments[1][frag_row]) + [0] * 4)
+    case.write(ADDR_ROW_CMD, row_command(OP_FRAGMENT_WRITE, frag_row, 3))
+    read_result(fragment_words(case.model.fragments[1][frag_row]) + [0] * 4)
+    case.write(ADDR_STATUS, STATUS_CMD_ERROR)
     case.write(ADDR_CTRL, 1)
     case.write(ADDR_CTRL, 0)
     read_result([0] * 8)
@@ -1084,6 +1135,57 @@ def table_load():
     case.phase("fresh unit")
     case.send(split_beats(list(b"NEWENTRY.LATEWORD.baseline.tail.NEWENTRY"), 0x7A3))
     case.idle_check()
+
+    # load table rows alone while a unit is open, with the fragment already in place
+    case.phase("rows only")
+    added = SubPattern(list(b"ROWSONLY"), 0xFF, 0x5005, 21, 10)
+    add_table, add_fragments = build_tables([added], case.model.groups)
+    case.write(ADDR_CTRL, 0)
+    case.load_fragments(add_fragments, [21])
+    case.write(ADDR_CTRL, 1)
+    first = split_beats(list(b"....ROWS"), 0x7A4)
+    first[-1].eop = False
+    case.send(first)
+    case.idle_check()
+    case.write(ADDR_CTRL, 0)
+    for row in sorted(set(added.bytes)):
+        words = [table[row][p] | add_table[row][p] for p in range(8)]
+        table[row] = words
+        case.stage(words)
+        case.write(ADDR_ROW_CMD, row_command(OP_TABLE_WRITE, row))
+    case.write(ADDR_CTRL, 1)
+    rest = split_beats(list(b"ONLY....ROWSONLY"), 0x7A4)
+    rest[0].sop = False
+    case.send(rest)
+    case.idle_check()
+
+    # run the other row commands while a unit is open
+    # Only a table write lets the next beat pass on the earlier positions, so "....ONLY" is a candidate only after it.
+    case.phase("other commands")
+    first = split_beats(list(b"........"), 0x7A5)
+    first[-1].eop = False
+    case.send(first)
+    case.idle_check()
+    member_row = 21 * 8 + 2
+    commands = [
+        (fragment_words(add_fragments[1][member_row]), [row_command(OP_FRAGMENT_WRITE, member_row, 1)]),
+        (None, [row_command(OP_TABLE_READ, ord("Y"), 6), row_command(OP_FRAGMENT_READ, member_row, 1)]),
+        (table[ord(".")], [row_command(OP_TABLE_WRITE, ord("."))]),
+    ]
+    for number, (words, group) in enumerate(commands):
+        case.write(ADDR_CTRL, 0)
+        if words is not None:
+            case.stage(words)
+        for command in group:
+            case.write(ADDR_ROW_CMD, command)
+        case.write(ADDR_CTRL, 1)
+        middle = split_beats(list(b"ONLY...."), 0x7A5)
+        middle[0].sop = False
+        middle[0].eop = number == len(commands) - 1
+        before = case.model.candidates
+        case.send(middle)
+        assert (case.model.candidates > before) == (number == len(commands) - 1)
+        case.idle_check()
     case.finish()
 
 
@@ -1220,7 +1322,13 @@ def boundaries():
     place(payload, patterns[2], 599)
     beats = split_beats(payload, 0xFED)
     beats[-1].eop = False
-    beats.append(Beat.from_bytes(list(b".-.-.-.-"), repeat=16384))
+
+    # place 24 records of both banks at offsets 0x1FFE9 to 0x1FFFF, more than the hit queue's 19 entries
+    beats.append(Beat.from_bytes(list(b".-.-.-.-"), repeat=16381 - len(beats)))
+    beats += [Beat.from_bytes(list(b"xyxyxyxy")) for _ in range(3)]
+
+    # end the unit past offset 0x20000
+    beats.append(Beat.from_bytes(list(b".-.-.-.-"), repeat=75))
     beats.append(Beat.from_bytes(list(b"..abc..Z"), eop=True))
     case.send(beats, wait=False)
     for _ in range(3):
