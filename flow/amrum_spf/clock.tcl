@@ -58,13 +58,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # Build both trees
-# Leaves gather up to 20 sinks within 30 um, so that a BUFx12f leaf keeps its slew on M5.
+# Leaves gather up to 20 sinks within 24 um, so that a BUFx12f leaf keeps its clock-pin slew
+# under 54 ps at TT. At 30 um, r15 had one pin at 61.3 ps.
 # The non-default rule is assigned after timing repair, which stops on rules set by the tree.
 # The tree builder's delay buffers, which balance free branches against gated ones, overshot
 # by 100 to 150 ps on this design (640 ps insertion at SS), so they are left out, and the
 # branches are balanced below.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 24 \
     -no_insertion_delay -apply_ndr none
 
 # Buffer the trunk at the core clock pin

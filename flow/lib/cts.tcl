@@ -26,13 +26,17 @@ foreach sdc $sdc_func { read_constraints $sdc }
 estimate_parasitics -placement
 report_stage 5_cts_tree
 
+# Repair design rules on the tree
+repair_design_rules
+
 # Repair setup, then hold at both corners
-# Setup keeps a 15 ps guard band at SS for the kit update, and hold keeps 10 ps for flat timing at the top.
+# Setup keeps 30 ps at SS, twice the kit update's guard band, because wire-dominated paths lose
+# up to 23 ps to its capacitance. Hold keeps 15 ps, for extraction and for flat timing at the top.
 # The kit's hold buffers (HB*xp67), barred with the other weak cells, are freed for hold repair
 # alone, because they give the most delay for their area.
-repair_timing -setup -setup_margin 15 -skip_last_gasp
+repair_timing -setup -setup_margin 30 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose

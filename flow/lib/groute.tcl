@@ -22,15 +22,19 @@ set_global_routing_layer_adjustment M6 0.05
 # The router fails on any overflow left after its congestion iterations.
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_groute_congestion.rpt -verbose
 
-# Repair setup and hold on global-route parasitics
+# Repair on global-route parasitics
 # The detours around the table row and the long nets from the lane channels show only with
-# routed wires. Setup keeps a 10 ps guard band and hold 8 ps, and the repaired cells are then
-# legalized and only their nets routed again.
+# routed wires. Setup keeps 30 ps and hold 12 ps, because r15's extraction read a chain hop's
+# hold 9 ps worse than its global route. At 20 ps, 10,690 endpoints asked for buffers (n1). Design rules are repaired again after timing repair,
+# which in trial g1 left up to 641 ps of slew on nets that the first pass had fixed. The repaired
+# cells are then legalized and only their nets routed again.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_design_rules
+repair_timing -setup -setup_margin 30 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 set_dont_use $dont_use_cells
+repair_design_rules
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repair.rpt

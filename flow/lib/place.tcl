@@ -12,15 +12,16 @@ set_dont_use $dont_use_cells
 source $scan_stitch_script
 check_constraints
 
-# Buffer the ports and repair slew, capacitance and fanout on placement parasitics
-# The scan enable reaches every flop but is constant under case analysis, so neither buffer_ports
-# nor repair_design would touch it. Both test inputs are released for these two steps, and the
-# constraints are read again after.
+# Buffer the ports
+# The scan enable is constant under case analysis, so buffer_ports would skip it. Both test inputs
+# are released for the step.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
-repair_design
 foreach sdc $sdc_func { read_constraints $sdc }
+
+# Repair design rules on placement parasitics
+repair_design_rules
 
 # Repair setup
 repair_timing -setup -skip_last_gasp
