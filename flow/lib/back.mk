@@ -13,14 +13,14 @@ CTS_INPUTS    := $(BUILD_DIR)/4_place.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) 
 GROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/groute.tcl
 ROUTE_INPUTS  := $(BUILD_DIR)/6_groute.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/route.tcl
 ECO_INPUTS    := $(BUILD_DIR)/7_route.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco.tcl
-FINISH_INPUTS := $(BUILD_DIR)/7_route.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/finish.tcl flow/lib/stream_gds.py flow/lib/layout_png.py
+FINISH_INPUTS := $(BUILD_DIR)/7_eco.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/finish.tcl flow/lib/stream_gds.py flow/lib/layout_png.py
 
 # Build each stage's database before hashing it for the next
 $(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb
 $(STAMPS)/groute.hash: $(BUILD_DIR)/5_cts.odb
 $(STAMPS)/route.hash: $(BUILD_DIR)/6_groute.odb
 $(STAMPS)/eco.hash: $(BUILD_DIR)/7_route.odb
-$(STAMPS)/finish.hash: $(BUILD_DIR)/7_route.odb
+$(STAMPS)/finish.hash: $(BUILD_DIR)/7_eco.odb
 
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
 	@mkdir -p $(LOGS)
@@ -34,8 +34,7 @@ $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(LOGS)/7_route.log | $(PROGRESS)
 
-# The ECO stage repairs design rules, hold and setup on the routed database, on extracted
-# parasitics. It is on trial (r17) and finish does not read its database yet.
+# Repair the last design-rule and timing misses on the routed database, on extracted parasitics
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log | $(PROGRESS)

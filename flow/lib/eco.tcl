@@ -1,7 +1,4 @@
-# Timing and design-rule ECO on the routed database
-# Repairs slew, capacitance and fanout, then the last hold and setup misses, on extracted
-# parasitics; places only the new and resized cells, and routes their nets and their
-# neighbours' nets again. On trial (r17): finish does not read its database yet.
+# Routed-database ECO
 
 set stage_input $::env(BUILD_DIR)/7_route.odb
 source flow/lib/load.tcl
@@ -36,16 +33,16 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance and fanout, then hold, then setup
-# r15 reached sign-off with 1,077 pins over the 320 ps slew limit at SS, since no stage after
-# placement repaired the design rules. Hold takes the kit's HB delay cells, barred elsewhere,
-# as in the earlier stages.
+# The earlier stages repair on estimated parasitics, so this round takes only what extraction
+# shows beyond them. Hold takes the kit's HB delay cells, barred elsewhere, as in the earlier
+# stages.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design_rules
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin 15 -skip_last_gasp
 
 # Find the new and resized cells
 set changed {}
@@ -56,6 +53,25 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] new or resized cells"
+set count_file [open $report_dir/7_eco_changes.txt w]
+puts $count_file [llength $changed]
+close $count_file
+
+# Keep the routed database as it is when nothing changed
+set fillers {}
+foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+if {![llength $changed]} {
+    global_route -end_incremental
+    filler_placement $fillers
+    write_db $build_dir/7_eco.odb
+    set count_file [open $report_dir/7_eco_drc_count.txt w]
+    puts $count_file 0
+    close $count_file
+    report_stage 7_eco
+    exit
+}
 
 # Place only the changed cells
 # Every other cell is locked around legalization, so that no routed cell moves.
@@ -124,10 +140,6 @@ set violations [detailed_route_num_drvs]
 puts "eco detailed route: $violations violations"
 
 # Fill the rows again and tie the new cells to the supplies
-set fillers {}
-foreach tag $vt_tags {
-    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
 filler_placement $fillers
 global_connect
 check_placement -verbose

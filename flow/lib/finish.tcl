@@ -1,6 +1,6 @@
 # Final views
 
-set stage_input $::env(BUILD_DIR)/7_route.odb
+set stage_input $::env(BUILD_DIR)/7_eco.odb
 source flow/lib/load.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
