@@ -502,15 +502,17 @@ the margins in the table.
 Stage                               Setup margin  Hold margin
 ==================================  ============  ===========
 Clock tree                          30 ps         15 ps
-Global route                        30 ps         20 ps
+Global route                        30 ps         12 ps
 Routed-database ECO stage           15 ps         5 ps
 ==================================  ============  ===========
 
 Setup keeps twice the 15 ps target on estimated parasitics, because the
 update costs wire-dominated paths up to 23 ps. Hold keeps 15 ps at the tree
-for extraction and for flat timing at the top level, and 20 ps at global
+for extraction and for flat timing at the top level, and 12 ps at global
 route, because the extraction of run r15 read the hold of a scan chain hop
-9 ps worse than its global route had. The routed-database ECO stage is the
+9 ps worse than its global route had. A larger margin there costs buffers on
+thousands of scan hops that the tree's repair left between 12 and 20 ps. The
+routed-database ECO stage is the
 first closure's last repair, on extracted parasitics, and it keeps the setup
 target and 5 ps of hold.
 
