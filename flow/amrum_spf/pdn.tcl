@@ -21,9 +21,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 
 
 # Connect the layers
 # Cut pitches of 0.078 (V6) and 0.114 (V8) keep the via arrays within the deck's cut spacing.
+# Each M5 to M8 stack takes at most eight rows of cuts, so that its M6 and M7 landings stay
+# 0.6 um long. Across the whole 1.6 um M8 strap, they broke the deck's 0.64 um maximum width
+# of M6 and its V7 enclosure.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Connect the macros
@@ -32,7 +35,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeram_256x128} \
     -voltage_domains CORE -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 # Build the grid
