@@ -1,6 +1,6 @@
 # Amrum-SPF clock tree, routing and final views
 
-.PHONY: cts groute route eco finish clock-report
+.PHONY: cts groute route eco finish clock-report picture
 
 cts: $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_groute.odb
@@ -54,3 +54,7 @@ clock-report: $(CLOCK_DATABASE)
 	    DATABASE=$(CLOCK_DATABASE) SPEF=$(CLOCK_SPEF) CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 \
 	        | tee $(BUILD_DIR)/reports/clock_$$corner.rpt | grep '^clock_report' || status=1; \
 	done; exit $$status
+
+# Draw the final layout with cells, signal metals and macro outlines
+picture: $(BUILD_DIR)/final.gds
+	$(OPENROAD) flow/lib/picture.tcl 2>&1 | tee $(LOGS)/picture.log | $(PROGRESS)
