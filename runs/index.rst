@@ -192,3 +192,13 @@ is r15's whole run.
      - 0 router markers; deck not run
      - 33,563 with the macros
      - :doc:`r17_routed_eco`
+   * - r18
+     - 5103f40
+     - global route (trial)
+     - 0.0
+     - 0.0
+     - 9.5
+     - 0
+     - \-
+     - 8,648
+     - :doc:`r18_repair_margins`
