@@ -158,7 +158,7 @@ of the revised closure and ECO flow against the budgets.
        every repair, the clock tree and hold fixing leave the named cells
        out. The list is derived once from the Liberty cell names and shared
        by the flow and the ECO. The frozen database holds no banned instance.
-     - ``make cell-report`` on the first closure run's final database
+     - ``make cell-report`` on r19's routed database (0 banned instances)
        (banned instances 0), the ECO's count of changed instances (under
        15%)
    * - R15
@@ -223,8 +223,8 @@ of the revised closure and ECO flow against the budgets.
        again with the kit update's scaled extraction rules, where setup,
        insertion, skew and clock-pin slew must meet the specification or
        miss only by what the ECO repairs with a few hundred instances.
-     - What-if timing run (``make whatif``) on the first closure run's
-       database, recorded in ``runs/``
+     - What-if timing run (``make whatif``) on r19's routed database,
+       recorded in ``runs/r19_first_closure.rst``
    * - R21
      - Clock-pin slew had no guard band. r15 reaches 61.3 ps against the
        60 ps limit at TT, and leaf nets with stubs on M1 to M4 gain another

@@ -7,7 +7,7 @@ setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
 placement estimates. A dash means the stage was not reached.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``; the one committed
-is r15's whole run.
+is r19's whole run, on its routed database before the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,13 @@ is r15's whole run.
      - \-
      - 8,648
      - :doc:`r18_repair_margins`
+   * - r19
+     - af271a4
+     - detailed route and whole sign-off; ECO stage stopped for memory
+     - +16.4
+     - 0
+     - -3.4 (FF)
+     - 0
+     - 0 router markers; 0 deck markers
+     - 8,460 (sign-off)
+     - :doc:`r19_first_closure`
