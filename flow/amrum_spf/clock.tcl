@@ -68,6 +68,70 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 24 \
     -no_insertion_delay -apply_ndr none
 
+# Move each leaf buffer to the centre of its registers
+# The tree builder leaves a leaf buffer where its topology put the branch, not at its sinks: in
+# r19 the leaf buffers of the verify engines' gated trees stood up to 80 um from their 9 to 14
+# registers (clkbuf_4_7_0 of u_verify[0]'s compare clock at (271.2, 88.3) um, its registers at
+# x 237 to 244, y 35 to 40), and those pins reached 71.5 ps of clock slew at TT. A buffer that
+# drives register clock pins only, apart from the tree's dummy loads, now stands at their
+# centroid, so that its wire runs from the parent instead, and the tree's dummy loads on its net
+# (clkload*, whose outputs drive nothing, such as the INVx6 that r19's leaf above had 30 um
+# away) stand beside it, so that they keep their capacitance without a wire of their own.
+# Legalization follows when the tree is timed below.
+set leaf_master [[ord::get_db] findMaster $clock_buffer]
+set leaf_moves 0
+set leaf_farthest 0.0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $leaf_master} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set dummies {}
+    set only_registers 1
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_master [[$load getInst] getMaster]
+        set driving 0
+        foreach other [[$load getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set driving 1 }
+        }
+        if {!$driving} {
+            lappend dummies [$load getInst]
+            continue
+        }
+        if {![dict exists $register_pins [$load getName]] || [$load_master isBlock] || [string match ICG* [$load_master getName]]} {
+            set only_registers 0
+            break
+        }
+        lappend sinks [pin_location $load]
+    }
+    if {!$only_registers || ![llength $sinks]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        set sum_x [expr {$sum_x + [lindex $sink 0]}]
+        set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    lassign [pin_location [$inst findITerm Y]] out_x out_y
+    set distance [expr {abs($out_x - $centre_x) + abs($out_y - $centre_y)}]
+    if {$distance < 5.0} continue
+    set half_width [expr {[$leaf_master getWidth] / 2}]
+    set half_height [expr {[$leaf_master getHeight] / 2}]
+    $inst setLocation [expr {[ord::microns_to_dbu $centre_x] - $half_width}] \
+        [expr {[ord::microns_to_dbu $centre_y] - $half_height}]
+    $inst setPlacementStatus PLACED
+    foreach dummy $dummies {
+        $dummy setLocation {*}[$inst getLocation]
+        $dummy setPlacementStatus PLACED
+    }
+    incr leaf_moves
+    set leaf_farthest [expr {max($leaf_farthest, $distance)}]
+}
+puts [format "clk_core: %d leaf buffers moved to their registers' centre, the farthest by %.1f um" \
+    $leaf_moves $leaf_farthest]
+
 # Buffer the trunk at the core clock pin
 # The tree's root buffer sits at the centre of its registers. A buffer at the south pin drives
 # the trunk from there, on the clock rule, so that the root sees a sharp edge.

@@ -7,9 +7,12 @@ source flow/lib/reports.tcl
 set ::clock_tree_built 1
 foreach sdc $sdc_func { read_constraints $sdc }
 
-# Route with eight threads
-# Detailed routing is most of the run, so this stage alone takes eight, pinned so that it repeats exactly.
-set_thread_count 8
+# Route with twelve threads
+# Detailed routing is most of the run, so this stage alone takes twelve of the machine's fifteen
+# cores, pinned so that it repeats exactly. r19 routed with eight in 2 h 8 min, 7.4 of them busy
+# in the first iteration; the router's memory (27 GB peak) grew with the routed area, not with
+# the threads.
+set_thread_count 12
 
 # Route in detail along the global guides
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
