@@ -77,7 +77,7 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 
 # Run signoff and accept only the listed verdicts on its last line
 # Arguments: signoff's options, its log, the verdicts allowed
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 define run_signoff
 	@mkdir -p $(dir $(2))
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) $(1) 2>&1 | tee $(2)
@@ -105,17 +105,12 @@ ci-early: $(BUILD_DIR)/4_place.odb
 	$(call run_signoff,--early $< --out $(CI_SIGNOFF_DIR)/early,$(CI_SIGNOFF_DIR)/early.log,PARTIAL|OPEN|PASS)
 
 # Build to GDS and run every check
-# PROJECT_CHECKS lists the project's own checks, which run after signoff's whether it passes or
-# not. Makefiles that add a check append its target to the list.
+# PROJECT_CHECKS lists the project's own checks, which run beside signoff's, each to its end
+# whether the others pass or not (make -k); make names each one that failed. Makefiles that add a
+# check append its target to the list.
 PROJECT_CHECKS := clock-report check-floorplan
 signoff: finish
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	for check in $(PROJECT_CHECKS); do \
-	    echo "signoff: make $$check"; \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j $(words signoff-run $(PROJECT_CHECKS)) signoff-run $(PROJECT_CHECKS)
 
 # The whole run writes its figures to runs/signoff.csv
 SIGNOFF_ARGS ?= --record
@@ -125,4 +120,4 @@ signoff-run:
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-include flow/lib/back.mk flow/lib/power.mk flow/lib/verify.mk flow/lib/kit_update.mk
+include flow/lib/kit_update.mk flow/lib/back.mk flow/lib/power.mk flow/lib/verify.mk

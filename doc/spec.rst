@@ -474,6 +474,13 @@ macro then sits at the same depth as its capture registers, which a tree of
 its own would not, and its load stays off their net. Useful skew is not used,
 since it cannot rescue the macro-to-flop paths within the insertion limit.
 
+Every leaf buffer that drives only register clock pins stands at the centroid
+of its registers, with the tree's dummy loads of its net beside it. The tree
+builder leaves a leaf buffer where its topology put the branch: in run r19 the
+leaves of the verify engines' gated trees stood up to 80 um from their
+registers, with a dummy load 30 um off, and those pins reached 71.5 ps of
+clock-pin slew at TT.
+
 Guard band for the kit update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -511,10 +518,21 @@ update costs wire-dominated paths up to 23 ps. Hold keeps 15 ps at the tree
 for extraction and for flat timing at the top level, and 12 ps at global
 route, because the extraction of run r15 read the hold of a scan chain hop
 9 ps worse than its global route had. A larger margin there costs buffers on
-thousands of scan hops that the tree's repair left between 12 and 20 ps. The
-routed-database ECO stage is the
-first closure's last repair, on extracted parasitics, and it keeps the setup
-target and 5 ps of hold.
+thousands of scan hops that the tree's repair left between 12 and 20 ps.
+
+The routed-database ECO stage is the first closure's last repair, on
+extracted parasitics. It keeps the 15 ps setup target on the kit update's own
+extraction at SS, which is the worse of the two for every path, and 5 ps of
+hold on the present extraction. It first swaps cells between their threshold
+voltages, which share one outline, pin shape and wiring, so that no wire
+moves: a faster driver for slew, faster cells on a failing setup path, and
+slower cells, or the capturing register in either direction, on a failing
+hold path. A swap stays only if the pin or endpoint that asked for it improved
+and the design's worst setup and hold slack kept their margins; a cell slowed
+for hold keeps 40 ps of setup on the present extraction. Only a miss that the
+swaps leave brings new or resized cells, whose placement and detailed route
+rerun the router over the whole die (r19: 29 minutes for the first of its
+iterations).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

@@ -12,14 +12,15 @@ finish: $(BUILD_DIR)/final.gds
 CTS_INPUTS    := $(BUILD_DIR)/4_place.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl flow/lib/scan_restitch.tcl flow/lib/scan_procs.tcl
 GROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/groute.tcl
 ROUTE_INPUTS  := $(BUILD_DIR)/6_groute.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/route.tcl
-ECO_INPUTS    := $(BUILD_DIR)/7_route.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco.tcl
+ECO_INPUTS    := $(BUILD_DIR)/7_route.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco.tcl flow/lib/eco_swap.tcl \
+                 flow/lib/extract.tcl flow/lib/kit_update_extract.tcl $(KIT_UPDATE_FILES)
 FINISH_INPUTS := $(BUILD_DIR)/7_eco.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/finish.tcl flow/lib/stream_gds.py flow/lib/layout_png.py
 
 # Build each stage's database before hashing it for the next
 $(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb
 $(STAMPS)/groute.hash: $(BUILD_DIR)/5_cts.odb
 $(STAMPS)/route.hash: $(BUILD_DIR)/6_groute.odb
-$(STAMPS)/eco.hash: $(BUILD_DIR)/7_route.odb
+$(STAMPS)/eco.hash: $(BUILD_DIR)/7_route.odb $(KIT_UPDATE_FILES)
 $(STAMPS)/finish.hash: $(BUILD_DIR)/7_eco.odb
 
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
@@ -35,9 +36,10 @@ $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(LOGS)/7_route.log | $(PROGRESS)
 
 # Repair the last design-rule and timing misses on the routed database, on extracted parasitics
+# (the kit update's too, for setup)
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log | $(PROGRESS)
+	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log | $(PROGRESS)
 
 $(BUILD_DIR)/final.gds: $(STAMPS)/finish.hash
 	@mkdir -p $(LOGS)

@@ -4,26 +4,41 @@ set stage_input $::env(BUILD_DIR)/7_route.odb
 source flow/lib/load.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/eco_swap.tcl
 set ::clock_tree_built 1
 foreach sdc $sdc_func { read_constraints $sdc }
 set_dont_use $dont_use_cells
-set_thread_count 8
+set_thread_count 12
 set block [ord::get_db_block]
+set kit_update_dir [expr {[info exists ::env(KIT_UPDATE_DIR)] ? $::env(KIT_UPDATE_DIR) : "$build_dir/kit_update"}]
+foreach file {setRC.tcl rcx_patterns.rules} {
+    if {![file exists $kit_update_dir/$file]} {
+        error "eco: the kit update's $file is missing from $kit_update_dir (make kit-update)"
+    }
+}
 
-# Annotate extracted parasitics at each corner
-# Extraction runs in a session of its own, since it drops the router's patches from the database
-# that it reads: done in this session, it left the ECO's router 783,663 markers. The result is
-# read back once for each corner: annotated by extract_parasitics alone, the fast corner of r15
-# read a hold slack of -37.2 ps where a session of its own read -1.0 ps.
-proc annotate_extracted {database name} {
-    global build_dir corners
+# Extract parasitics in a session of its own
+# Extraction drops the router's patches from the database that it reads: done in this session, it
+# left the ECO's router 783,663 markers. The result is read back once for each corner: annotated
+# by extract_parasitics alone, the fast corner of r15 read a hold slack of -37.2 ps where a
+# session of its own read -1.0 ps.
+proc extract_spef {database name {script flow/lib/extract.tcl}} {
+    global build_dir kit_update_dir
     set spef $build_dir/$name.spef
-    exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
-    foreach corner $corners {
+    exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef KIT_UPDATE_DIR=$kit_update_dir \
+        openroad -no_init -exit $script >@ stdout 2>@ stderr
+    return $spef
+}
+proc annotate_spef {spef {corner_list ""}} {
+    global corners
+    if {$corner_list eq ""} { set corner_list $corners }
+    foreach corner $corner_list {
         read_spef -corner $corner $spef
     }
 }
-annotate_extracted $stage_input 7_eco_before
+set nominal_spef [extract_spef $stage_input 7_eco_before]
+set kit_update_spef [extract_spef $stage_input 7_eco_kit_update flow/lib/kit_update_extract.tcl]
+annotate_spef $nominal_spef
 report_stage 7_eco_before
 
 # Record every instance and its master before the repair
@@ -32,43 +47,84 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew, capacitance and fanout, then hold, then setup
-# The earlier stages repair on estimated parasitics, so this round takes only what extraction
-# shows beyond them. Hold takes the kit's HB delay cells, barred elsewhere, as in the earlier
-# stages.
-remove_fillers
-global_route -start_incremental
-repair_design_rules
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 15 -skip_last_gasp
+# Margins of the ECO
+# Setup keeps the kit update's 15 ps guard band on the kit update's own extraction at SS, which
+# is the worse of the two for every path; hold keeps 5 ps on the present extraction. A cell slowed
+# for hold keeps 40 ps of setup on the present extraction, since the kit update's capacitance
+# costs wire-dominated paths up to 23 ps.
+set eco_setup_margin 15
+set eco_hold_margin 5
+set eco_hold_setup_margin 40
 
-# Find the new and resized cells
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-}
-puts "eco: [llength $changed] new or resized cells"
-set count_file [open $report_dir/7_eco_changes.txt w]
-puts $count_file [llength $changed]
-close $count_file
-
-# Keep the routed database as it is when nothing changed
+# Swap threshold voltages first
+# Slew on the present extraction, setup on the kit update's extraction at SS, then hold on the
+# present extraction at both corners. A swap keeps every wire, so the parasitics read stay exact.
+set slew_swaps [swap_for_slew $eco_hold_margin]
+annotate_spef $kit_update_spef SS
+set setup_swaps [swap_for_setup $eco_setup_margin $eco_hold_margin]
+set kit_update_setup [worst_slack -max]
+annotate_spef $nominal_spef SS
+set hold_swaps [swap_for_hold $eco_hold_margin $eco_hold_setup_margin]
+set slew_left [dict size [slew_violators]]
+set setup_left [worst_slack -max]
+set hold_left [worst_slack -min]
+puts [format "eco: %d slew, %d setup and %d hold swaps; then %d slew pins over, setup %.1f ps (%.1f ps on the kit update's extraction), hold %.1f ps" \
+    $slew_swaps $setup_swaps $hold_swaps $slew_left $setup_left $kit_update_setup $hold_left]
+set swaps_only [expr {$slew_left == 0 && $setup_left >= 0 && $kit_update_setup >= 0 && $hold_left >= 0}]
 set fillers {}
 foreach tag $vt_tags {
     lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
-if {![llength $changed]} {
-    global_route -end_incremental
-    filler_placement $fillers
+
+# Repair slew, capacitance and fanout, then hold, then setup, with new and resized cells
+# Only when the swaps left a miss. The earlier stages repair on estimated parasitics, so this
+# round takes only what extraction shows beyond them. Hold takes the kit's HB delay cells, barred
+# elsewhere, as in the earlier stages.
+if {!$swaps_only} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design_rules
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+    set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+}
+
+# Find the new and resized cells
+# A threshold-voltage swap keeps its outline and wiring, so only new cells and cells of another
+# size are placed and routed again; every changed master is counted and listed.
+set changed {}
+set swapped 0
+set change_file [open $report_dir/7_eco_changes.rpt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+        puts $change_file "new $name $master"
+        lappend changed $inst
+    } elseif {[dict get $before $name] ne $master} {
+        puts $change_file "changed $name [dict get $before $name] $master"
+        regsub {_ASAP7_75t_(R|L|SL)$} [dict get $before $name] {} old_cell
+        regsub {_ASAP7_75t_(R|L|SL)$} $master {} new_cell
+        if {$old_cell eq $new_cell} {
+            incr swapped
+        } else {
+            lappend changed $inst
+        }
+    }
+}
+close $change_file
+puts "eco: [expr {$swapped + [llength $changed]}] changed cells, $swapped of them threshold-voltage swaps"
+set count_file [open $report_dir/7_eco_changes.txt w]
+puts $count_file [expr {$swapped + [llength $changed]}]
+close $count_file
+
+# Keep the routed database's wires when swaps alone served
+# A swap changes no outline, pin or wire, so the router's result and its marker count stand.
+if {$swaps_only} {
     write_db $build_dir/7_eco.odb
-    set count_file [open $report_dir/7_eco_drc_count.txt w]
-    puts $count_file 0
-    close $count_file
+    file copy -force $report_dir/7_route_drc_count.txt $report_dir/7_eco_drc_count.txt
+    annotate_spef [extract_spef $build_dir/7_eco.odb 7_eco_after]
     report_stage 7_eco
     exit
 }
@@ -153,5 +209,5 @@ if {$violations} {
 }
 
 # Time the result on its own extraction
-annotate_extracted $build_dir/7_eco.odb 7_eco_after
+annotate_spef [extract_spef $build_dir/7_eco.odb 7_eco_after]
 report_stage 7_eco

@@ -2,6 +2,9 @@
 
 .PHONY: kit-update whatif
 
+# make signoff runs the what-if timing with its own checks
+PROJECT_CHECKS += whatif
+
 KIT_UPDATE_DIR := $(BUILD_DIR)/kit_update
 KIT_UPDATE_FILES := $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules $(KIT_UPDATE_DIR)/banned_cells.txt
 PLATFORM_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
