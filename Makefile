@@ -77,7 +77,7 @@ $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.hash
 
 # Run signoff and accept only the listed verdicts on its last line
 # Arguments: signoff's options, its log, the verdicts allowed
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
 define run_signoff
 	@mkdir -p $(dir $(2))
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) $(1) 2>&1 | tee $(2)
@@ -113,7 +113,10 @@ signoff: finish
 	$(MAKE) --no-print-directory -k -j $(words signoff-run $(PROJECT_CHECKS)) signoff-run $(PROJECT_CHECKS)
 
 # The whole run writes its figures to runs/signoff.csv
+# It takes six jobs; the project's checks beside it take a session or two each.
 SIGNOFF_ARGS ?= --record
+FULL_SIGNOFF_JOBS ?= 6
+signoff-run: SIGNOFF_JOBS = $(FULL_SIGNOFF_JOBS)
 signoff-run:
 	$(call run_signoff,$(SIGNOFF_ARGS),$(LOGS)/signoff.log,OPEN|PASS)
 
