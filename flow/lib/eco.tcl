@@ -191,7 +191,31 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
-detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route, and again with the nets of any pin that the router finds without access
+# The router can stop in its first iteration on a pin of an untouched cell next to the ECO's
+# cells (DRT-1231, r20: u_cand_queue.g_entry[4].entry[25]'s D pin, 8 minutes in). The nets of
+# that pin's cell lose their wires too, and the route starts again, up to five times.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempt >= 5 || ![llength $pins]} {
+        error "eco: detailed route failed on attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "eco: attempt $attempt stopped at $pin without access, [$net getName] routed again"
+        }
+    }
+}
 set violations [detailed_route_num_drvs]
 puts "eco detailed route: $violations violations"
 
