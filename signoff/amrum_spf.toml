@@ -12,6 +12,11 @@ synth = "$build/1_synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# Judge the static IR drop at SS, where the 0.63 V supply draws the most current for a given
+# power, as the specification's power grid section sets it
+[power]
+corner = "SS"
+
 [[macro]]
 name = "fakeram7_256x256"
 
