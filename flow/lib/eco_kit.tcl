@@ -1,0 +1,346 @@
+# Kit-update ECO
+
+set stage_input $::env(FROZEN_DATABASE)
+source flow/lib/load.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/eco_swap.tcl
+set ::clock_tree_built 1
+foreach sdc $sdc_func { read_constraints $sdc }
+set eco_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $thread_count}]
+set_thread_count $eco_threads
+set block [ord::get_db_block]
+puts "eco_kit: frozen database $stage_input, output in $build_dir"
+
+# Take the kit update's files from the build folder
+set kit_update_dir $::env(KIT_UPDATE_DIR)
+foreach file {setRC.tcl rcx_patterns.rules banned_cells.txt} {
+    if {![file exists $kit_update_dir/$file]} {
+        error "eco_kit: the kit update's $file is missing from $kit_update_dir (make kit-update)"
+    }
+}
+source $kit_update_dir/setRC.tcl
+
+# Bar the banned cells as the kit update lists them
+set handle [open $kit_update_dir/banned_cells.txt]
+set banned_cells [split [string trim [read $handle]]]
+close $handle
+if {![llength $banned_cells]} {
+    error "eco_kit: $kit_update_dir/banned_cells.txt lists no cell"
+}
+set dont_use_cells [lsort -unique [concat $dont_use_cells $banned_cells]]
+set_dont_use $dont_use_cells
+puts "eco_kit: [llength $banned_cells] banned cells: [join $banned_cells {, }]"
+
+# Extract parasitics in a session of its own
+# Extraction drops the router's patches from the database that it reads, so a session that goes
+# on to route must not extract. The result is read back once for each corner, because annotation
+# by extract_parasitics alone misread hold at the fast corner.
+proc extract_spef {database name} {
+    global build_dir kit_update_dir
+    set spef $build_dir/$name.spef
+    exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef KIT_UPDATE_DIR=$kit_update_dir \
+        openroad -no_init -exit flow/lib/kit_update_extract.tcl >@ stdout 2>@ stderr
+    return $spef
+}
+proc annotate_spef {spef} {
+    global corners
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+annotate_spef [extract_spef $stage_input eco_kit_before]
+report_stage eco_kit_before
+
+# Return the worst slew, capacitance and fanout misses, setup and hold slack, as a dict
+proc eco_figures {} {
+    return [dict create \
+        slew [dict size [slew_violators]] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count] \
+        setup [worst_slack -max] \
+        hold [worst_slack -min]]
+}
+set figures [eco_figures]
+puts [format "eco_kit: before repair %d slew, %d capacitance and %d fanout pins over, setup %.1f ps, hold %.1f ps" \
+    {*}[dict values $figures]]
+
+# Record every instance and its master
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Return the smallest allowed cell of a banned cell's family and threshold voltage
+# The family is the name up to the drive (INV, BUF), so an INVx1 becomes the narrowest inverter
+# that neither the kit update nor the flow bars.
+proc smallest_allowed {name} {
+    global dont_use_cells
+    regexp {^([A-Z0-9]+?)x.*_ASAP7_75t_(R|L|SL)$} $name -> family tag
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set candidate [$master getName]
+            if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_${tag}\$" $candidate]} continue
+            set barred 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $candidate]} { set barred 1 }
+            }
+            if {$barred} continue
+            if {$best eq "" || [$master getWidth] < [$best getWidth]} { set best $master }
+        }
+    }
+    return $best
+}
+
+# Replace every banned instance
+# A twin of another threshold voltage shares the outline and wiring, so an SLVT XOR2 or XNOR2
+# goes to its LVT twin in place. A banned inverter has no allowed twin in any threshold voltage
+# and is resized, which needs placement and a route of its nets.
+set banned_swaps 0
+set resized {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name ni $banned_cells} continue
+    set twin [lindex [vt_twins $inst slower] 0]
+    if {$twin ne ""} {
+        vt_swap $inst $twin
+        incr banned_swaps
+        puts "eco_kit: banned [$inst getName] $name -> [$twin getName]"
+        continue
+    }
+    set replacement [smallest_allowed $name]
+    if {$replacement eq ""} {
+        error "eco_kit: no allowed replacement for [$inst getName] $name"
+    }
+    vt_swap $inst $replacement
+    lappend resized $inst
+    puts "eco_kit: banned [$inst getName] $name -> [$replacement getName], resized"
+}
+puts "eco_kit: $banned_swaps banned instances swapped in place, [llength $resized] resized"
+
+# Margins of the ECO
+# The extraction read here is the one that sign-off uses, so setup and hold keep 5 ps each. A cell
+# slowed for hold keeps 10 ps of setup through it.
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_hold_setup_margin 10
+
+# Swap threshold voltages first
+# Slew, then setup, then hold, all on the kit update's extraction at both corners. A swap keeps
+# every wire, so the parasitics read stay exact.
+set slew_swaps [swap_for_slew $eco_hold_margin]
+set setup_swaps [swap_for_setup $eco_setup_margin $eco_hold_margin]
+set hold_swaps [swap_for_hold $eco_hold_margin $eco_hold_setup_margin]
+set figures [eco_figures]
+puts [format "eco_kit: %d slew, %d setup and %d hold swaps; then %d slew, %d capacitance and %d fanout pins over, setup %.1f ps, hold %.1f ps" \
+    $slew_swaps $setup_swaps $hold_swaps {*}[dict values $figures]]
+set swaps_only [expr {![llength $resized] && [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0
+    && [dict get $figures fanout] == 0 && [dict get $figures setup] >= 0 && [dict get $figures hold] >= 0}]
+
+# Repair slew, capacitance and fanout, then hold, then setup, with new and resized cells
+# Only when the swaps or a resized banned cell left a miss. Hold takes the kit's HB delay cells,
+# barred elsewhere, as in the earlier stages.
+set rerouted 0
+if {!$swaps_only} {
+    # Record each signal net's pins
+    set net_pins [dict create]
+    foreach net [$block getNets] {
+        dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+
+    # Repair on an incremental global route
+    set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
+    remove_fillers
+    global_route -start_incremental
+    repair_design_rules
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+    set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+
+    # Find the new and resized cells
+    # A threshold-voltage swap keeps its outline and wiring, so only these are placed and routed.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend changed $inst
+            continue
+        }
+        regsub {_ASAP7_75t_(R|L|SL)$} [dict get $before $name] {} old_cell
+        regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} new_cell
+        if {$old_cell ne $new_cell} {
+            lappend changed $inst
+        }
+    }
+
+    # Place only the changed cells
+    # Every other cell is locked around legalization, so that no routed cell moves.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Collect the nets to route again
+    # These are the nets whose pins changed, where a buffer went in or out, and the nets of the
+    # changed cells, whose old wires end on pins that moved or no longer exist. A new or wider cell
+    # can also take the access points of a neighbour's pin, and the router then stops on a net that
+    # the repair did not touch (DRT-1231), so the nets of every cell within a micron of a changed
+    # cell, in its row and the rows beside it, are routed again too.
+    set near [ord::microns_to_dbu 1.0]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set by_row [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        dict lappend by_row [expr {[[$inst getBBox] yMin] / $row_height}] $inst
+    }
+    set neighbours [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $near}]
+        set x1 [expr {[$box xMax] + $near}]
+        set row [expr {[$box yMin] / $row_height}]
+        foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            if {![dict exists $by_row $r]} continue
+            foreach other [dict get $by_row $r] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+                dict set neighbours [$other getName] $other
+            }
+        }
+    }
+    set touched [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+        if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} {
+            dict set touched $name $net
+        }
+    }
+    foreach inst [concat $changed [dict values $neighbours]] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    puts "eco_kit: [llength $changed] new or resized cells, [dict size $neighbours] cells beside them"
+
+    # Remove the old wires and route the nets again
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/eco_kit_congestion.rpt
+    if {[info exists ::env(ECO_KIT_ROUTE)] && !$::env(ECO_KIT_ROUTE)} {
+        error "eco_kit: stopped before the detailed route of [dict size $touched] nets, as ECO_KIT_ROUTE=0 asks"
+    }
+
+    # Route, and again with the nets of any pin that the router finds without access
+    # The router can stop in its first iteration on a pin of an untouched cell next to the ECO's
+    # cells (DRT-1231). The nets of that pin's cell lose their wires too, and the route starts
+    # again, up to five times.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report_dir/eco_kit_drc.rpt -droute_end_iter 64 -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$attempt >= 5 || ![llength $pins]} {
+            error "eco_kit: detailed route failed on attempt $attempt: $message"
+        }
+        foreach {line pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} { error "eco_kit: no instance for pin $pin" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                dict set touched [$net getName] $net
+                puts "eco_kit: attempt $attempt stopped at $pin without access, [$net getName] routed again"
+            }
+        }
+    }
+    set rerouted [dict size $touched]
+    set violations [detailed_route_num_drvs]
+    puts "eco_kit: detailed route left $violations violations"
+
+    # Fill the rows again and tie the new cells to the supplies
+    set fillers {}
+    foreach tag $vt_tags {
+        lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    if {$violations} {
+        error "eco_kit: the detailed route left $violations violations, listed in $report_dir/eco_kit_drc.rpt"
+    }
+}
+
+# Count the added, removed and resized instances
+# Fill is left out, since the fallback removes and places it again.
+set physical {^(TAPCELL|FILLER|DECAP)}
+set added 0
+set resized_count 0
+set change_file [open $report_dir/eco_kit_changes.rpt w]
+set after [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp $physical $master]} continue
+    dict set after $name 1
+    if {![dict exists $before $name]} {
+        puts $change_file "added $name $master"
+        incr added
+    } elseif {[dict get $before $name] ne $master} {
+        puts $change_file "resized $name [dict get $before $name] $master"
+        incr resized_count
+    }
+}
+set removed 0
+dict for {name master} $before {
+    if {[regexp $physical $master] || [dict exists $after $name]} continue
+    puts $change_file "removed $name $master"
+    incr removed
+}
+close $change_file
+puts "eco_kit: $added added, $removed removed and $resized_count resized instances, $rerouted nets routed again"
+
+# Write the database, DEF and netlist
+# Extraction drops the router's patches, so these are written first and extracted elsewhere.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [list FILLER* TAPCELL*] $build_dir/final.v
+
+# Extract the result with the kit update's rules and time it
+set final_spef [extract_spef $build_dir/final.odb final]
+annotate_spef $final_spef
+report_stage eco_kit
+set figures [eco_figures]
+puts [format "eco_kit: final %d slew, %d capacitance and %d fanout pins over, setup %.1f ps, hold %.1f ps" \
+    {*}[dict values $figures]]
+
+# Stream the GDS
+set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
+set gds_files [lmap tag $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_ $tag _220121a.gds }]
+exec klayout -zz -r flow/lib/stream_gds.py \
+    -rd tech_file=$platform_dir/KLayout/asap7.lyt \
+    -rd def_file=$build_dir/final.def \
+    -rd lef_files=[join $lefs ,] \
+    -rd gds_files=[join $gds_files ,] \
+    -rd top=$design \
+    -rd allow_empty=fakeram.* \
+    -rd out_file=$build_dir/final.gds >@ stdout 2>@ stderr
