@@ -13,14 +13,22 @@ CTS_INPUTS    := $(BUILD_DIR)/4_place.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) 
 GROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/groute.tcl
 ROUTE_INPUTS  := $(BUILD_DIR)/6_groute.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/route.tcl
 ECO_INPUTS    := $(BUILD_DIR)/7_route.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco.tcl flow/lib/eco_swap.tcl \
-                 flow/lib/extract.tcl flow/lib/kit_update_extract.tcl $(KIT_UPDATE_FILES)
+                 flow/lib/extract.tcl flow/lib/kit_update_extract.tcl $(KIT_UPDATE_FILES) $(STAMPS)/eco_mode.txt
 FINISH_INPUTS := $(BUILD_DIR)/7_eco.odb $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/finish.tcl flow/lib/stream_gds.py flow/lib/layout_png.py
 
 # Build each stage's database before hashing it for the next
 $(STAMPS)/cts.hash: $(BUILD_DIR)/4_place.odb
 $(STAMPS)/groute.hash: $(BUILD_DIR)/5_cts.odb
 $(STAMPS)/route.hash: $(BUILD_DIR)/6_groute.odb
-$(STAMPS)/eco.hash: $(BUILD_DIR)/7_route.odb $(KIT_UPDATE_FILES)
+$(STAMPS)/eco.hash: $(BUILD_DIR)/7_route.odb $(KIT_UPDATE_FILES) $(STAMPS)/eco_mode.txt
+
+# Record whether the ECO stage keeps its swaps alone (make ... ECO_SWAPS_ONLY=1), so that the
+# stage reruns when the setting changes
+ECO_SWAPS_ONLY ?= 0
+$(STAMPS)/eco_mode.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "swaps_only=$(ECO_SWAPS_ONLY)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/finish.hash: $(BUILD_DIR)/7_eco.odb
 
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.hash
@@ -39,7 +47,7 @@ $(BUILD_DIR)/7_route.odb: $(STAMPS)/route.hash
 # (the kit update's too, for setup)
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.hash
 	@mkdir -p $(LOGS)
-	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log | $(PROGRESS)
+	KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY) $(OPENROAD) flow/lib/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log | $(PROGRESS)
 
 $(BUILD_DIR)/final.gds: $(STAMPS)/finish.hash
 	@mkdir -p $(LOGS)

@@ -71,6 +71,16 @@ set hold_left [worst_slack -min]
 puts [format "eco: %d slew, %d setup and %d hold swaps; then %d slew pins over, setup %.1f ps (%.1f ps on the kit update's extraction), hold %.1f ps" \
     $slew_swaps $setup_swaps $hold_swaps $slew_left $setup_left $kit_update_setup $hold_left]
 set swaps_only [expr {$slew_left == 0 && $setup_left >= 0 && $kit_update_setup >= 0 && $hold_left >= 0}]
+
+# Keep the swaps alone on request
+# With ECO_SWAPS_ONLY=1 the stage writes the swapped database with its routed wires even when
+# misses are left, for a sign-off run when a new detailed route cannot be afforded (r20: the
+# router stopped twice on pins without access, each time after 15 to 40 minutes). The misses
+# stand in the log line above and in the stage's report.
+if {!$swaps_only && [info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY)} {
+    puts "WARNING: eco: ECO_SWAPS_ONLY=1 keeps the swaps alone, with the misses above left"
+    set swaps_only 1
+}
 set fillers {}
 foreach tag $vt_tags {
     lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
