@@ -158,9 +158,8 @@ of the revised closure and ECO flow against the budgets.
        every repair, the clock tree and hold fixing leave the named cells
        out. The list is derived once from the Liberty cell names and shared
        by the flow and the ECO. The frozen database holds no banned instance.
-     - ``make cell-report`` on r19's routed database (0 banned instances)
-       (banned instances 0), the ECO's count of changed instances (under
-       15%)
+     - ``make cell-report`` on the final database of r20 (0 banned
+       instances), the ECO's count of changed instances (under 15%)
    * - R15
      - Shift mode. ``rst_core_n`` carried the 3 ns shift input budget into
        the ``clk_reg`` synchronizer in ``u_reg_port``, which is bounded at
@@ -183,7 +182,8 @@ of the revised closure and ECO flow against the budgets.
      - Slew, capacitance and fanout are repaired after the clock tree and at
        global route on that stage's parasitics at the slow corner, with a
        10% slew and capacitance margin. The routed-database ECO is left only
-       the last few.
+       the last few, which it repairs by threshold-voltage swaps where it
+       can, since a swap moves no wire.
      - ``signoff`` electrical check at every corner, on ``amrum_spf`` and
        ``amrum_spf_eco``
    * - R17
@@ -224,13 +224,17 @@ of the revised closure and ECO flow against the budgets.
        insertion, skew and clock-pin slew must meet the specification or
        miss only by what the ECO repairs with a few hundred instances.
      - What-if timing run (``make whatif``) on r19's routed database,
-       recorded in ``runs/r19_first_closure.rst``
+       recorded in ``runs/r19_first_closure.rst``, and on r20's final
+       database, recorded in ``runs/r20_closure.rst``. The ECO stage keeps
+       15 ps of setup on the kit update's own extraction.
    * - R21
      - Clock-pin slew had no guard band. r15 reaches 61.3 ps against the
        60 ps limit at TT, and leaf nets with stubs on M1 to M4 gain another
        3 to 5% under the kit update.
      - medium
      - Leaves are built to at most 54 ps at TT and checked again with the
-       scaled extraction.
+       scaled extraction. Each leaf buffer stands at the centre of its
+       registers, with the tree's dummy loads beside it (r19's misses came
+       from leaves up to 80 um away).
      - ``signoff`` clocks check on ``amrum_spf`` and ``amrum_spf_eco``,
        ``make clock-report`` (clock-pin slew at TT), the what-if run

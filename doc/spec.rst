@@ -532,7 +532,11 @@ and the design's worst setup and hold slack kept their margins; a cell slowed
 for hold keeps 40 ps of setup on the present extraction. Only a miss that the
 swaps leave brings new or resized cells, whose placement and detailed route
 rerun the router over the whole die (r19: 29 minutes for the first of its
-iterations).
+iterations). When the router stops on a pin without access (DRT-1231), the
+nets of that pin's cell lose their wires too and the route starts again, up
+to five times. ``make eco ECO_SWAPS_ONLY=1`` keeps the swaps alone and
+leaves any miss listed, for a sign-off run when a new route cannot be
+afforded.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
 placement estimates. A dash means the stage was not reached.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``; the one committed
-is r19's whole run, on its routed database before the ECO stage.
+is r20's whole run, on the ECO stage's database with its swaps alone.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,13 @@ is r19's whole run, on its routed database before the ECO stage.
      - 0 router markers; 0 deck markers
      - 8,460 (sign-off)
      - :doc:`r19_first_closure`
+   * - r20
+     - 7f5c74a, 2f0b740
+     - detailed route, ECO by swaps alone, whole sign-off
+     - +19.3
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0 router markers; 0 deck markers
+     - 8,455 (sign-off)
+     - :doc:`r20_closure`
