@@ -30,11 +30,15 @@ set scaled_layers {}
 foreach line [split [read_file $platform_dir/setRC.tcl] \n] {
     if {[regexp {^(set_layer_rc -layer (M\d+) .*-capacitance )(\S+)(.*)$} $line -> head layer value tail]
             && [dict exists $capacitance_scale $layer]} {
-        set line $head[format %.6g [expr {$value * [dict get $capacitance_scale $layer]}]]$tail
+        set new_value [format %.6g [expr {$value * [dict get $capacitance_scale $layer]}]]
+        set line $head$new_value$tail
+        puts "kit_update: setRC.tcl $layer capacitance $value -> $new_value"
         lappend scaled_layers $layer
     } elseif {[regexp {^(set_wire_rc -(signal|clock) .*-capacitance )(\S+)(.*)$} $line -> head kind value tail]} {
         set layer [expr {$kind eq "signal" ? "M4" : "M5"}]
-        set line $head[format %.6g [expr {$value * [dict get $capacitance_scale $layer]}]]$tail
+        set new_value [format %.6g [expr {$value * [dict get $capacitance_scale $layer]}]]
+        set line $head$new_value$tail
+        puts "kit_update: setRC.tcl $kind wire capacitance $value -> $new_value"
         lappend scaled_layers $kind
     }
     lappend lines $line
@@ -59,6 +63,8 @@ set lines {}
 set factor 1
 set in_table 0
 set scaled [dict create]
+set old_total [dict create]
+set new_total [dict create]
 foreach line [split [read_file $platform_dir/rcx_patterns.rules] \n] {
     if {[regexp {^Metal (\d+) (\w+)} $line -> level kind]} {
         set layer M$level
@@ -75,8 +81,14 @@ foreach line [split [read_file $platform_dir/rcx_patterns.rules] \n] {
             error "rcx_patterns.rules: unexpected table row '$line' on $layer"
         }
         lassign $line spacing coupling ground resistance
+        if {![dict exists $old_total $layer]} {
+            dict set old_total $layer 0
+            dict set new_total $layer 0
+        }
+        dict set old_total $layer [expr {[dict get $old_total $layer] + $coupling + $ground}]
         set coupling [format %.6g [expr {$coupling * $factor}]]
         set ground [format %.6g [expr {$ground * $factor}]]
+        dict set new_total $layer [expr {[dict get $new_total $layer] + $coupling + $ground}]
         set line "$spacing $coupling $ground $resistance"
         dict incr scaled $layer
     }
@@ -86,7 +98,8 @@ foreach layer [dict keys $capacitance_scale] {
     if {![dict exists $scaled $layer]} {
         error "rcx_patterns.rules holds no capacitance table for $layer"
     }
-    puts "kit_update: $layer [dict get $scaled $layer] rule rows scaled by [dict get $capacitance_scale $layer]"
+    puts [format "kit_update: rcx_patterns.rules %s %d rule rows scaled by %s, capacitance summed over the rows %.6g -> %.6g" \
+        $layer [dict get $scaled $layer] [dict get $capacitance_scale $layer] [dict get $old_total $layer] [dict get $new_total $layer]]
 }
 write_file $output_dir/rcx_patterns.rules [join $lines \n]
 
