@@ -502,8 +502,12 @@ what the ECO can repair with a few hundred instances.
 
 Every repair of slew, capacitance and fanout keeps a 10% margin on slew and
 capacitance, from placement to the routed-database ECO, so that the added
-capacitance does not push a repaired net over its limit. Timing repair keeps
-the margins in the table.
+capacitance does not push a repaired net over its limit. At global route the
+slew margin is 20%: on run r20 one net of 37 loads, whose slew came from its
+wire, read 278 ps at its far pin on global-route parasitics and 338 ps on the
+routed extraction, 21% more, so the 10% margin let it through to the ECO
+stage, which can only mend such a net with new buffers and a new route.
+Timing repair keeps the margins in the table.
 
 ==================================  ============  ===========
 Stage                               Setup margin  Hold margin

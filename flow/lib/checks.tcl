@@ -96,12 +96,12 @@ proc check_supply_pins {} {
     puts "every supply pin is connected"
 }
 
-# Repair slew, capacitance and fanout with a 10% margin on the present parasitics
+# Repair slew, capacitance and fanout with a margin on the present parasitics, 10% unless given
 # The scan enable reaches every flop but is constant under case analysis, so repair_design would
 # skip it. Both test inputs are released for the repair, and the functional constraints are read
 # again after it.
-proc repair_design_rules {} {
+proc repair_design_rules {{slew_margin 10}} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin $slew_margin -cap_margin 10
     foreach sdc $::sdc_func { read_constraints $sdc }
 }

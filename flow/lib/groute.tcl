@@ -28,15 +28,24 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_gr
 # hold 9 ps worse than its global route. At 20 ps, 10,690 endpoints asked for buffers (n1). Design rules are repaired again after timing repair,
 # which in trial g1 left up to 641 ps of slew on nets that the first pass had fixed. The repaired
 # cells are then legalized and only their nets routed again.
+# Slew keeps a 20% margin here, where the other stages keep 10%: on r20 a net of 37 loads whose
+# slew came from its wire read 278 ps at its far pin on these parasitics and 338 ps extracted.
+set groute_slew_margin 20
 estimate_parasitics -global_routing
-repair_design_rules
+repair_design_rules $groute_slew_margin
 repair_timing -setup -setup_margin 30 -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 set_dont_use $dont_use_cells
-repair_design_rules
+repair_design_rules $groute_slew_margin
 global_route -start_incremental
-detailed_placement
+
+# Legalize the repaired cells
+# repair_design puts a long net's buffers along its route, over a macro too, where the nearest
+# row can lie beyond the legalizer's default reach of 500 sites and 100 rows: with the 20% slew
+# margin, 3 of 137 buffers were left unplaced (DPL-0036). Over the seam of two lane macros a row
+# lies up to 34 um to the side and 84 um below, so the reach is widened to 100 um.
+detailed_placement -max_displacement {100 100}
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repair.rpt
 check_placement -verbose
 
