@@ -96,7 +96,8 @@ ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-bench ci-layout
 
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory ci-early check-floorplan
+	$(MAKE) --no-print-directory -j 2 ci-early ci-early-eco
+	$(MAKE) --no-print-directory check-floorplan
 
 ci-bench:
 	$(call run_signoff,--only $(CI_BENCH_CHECKS) --out $(CI_SIGNOFF_DIR)/bench,$(CI_SIGNOFF_DIR)/bench.log,PARTIAL|OPEN|PASS)
@@ -108,13 +109,17 @@ ci-early: $(BUILD_DIR)/4_place.odb
 # PROJECT_CHECKS lists the project's own checks, which run beside signoff's, each to its end
 # whether the others pass or not (make -k); make names each one that failed. Makefiles that add a
 # check append its target to the list.
+# The ECO level (amrum_spf_eco) starts from this level's final database, so its kit-update ECO
+# and then its own whole run go on beside this level's run, with its own checks.
 PROJECT_CHECKS := clock-report check-floorplan
 signoff: finish
-	$(MAKE) --no-print-directory -k -j $(words signoff-run $(PROJECT_CHECKS)) signoff-run $(PROJECT_CHECKS)
+	$(MAKE) --no-print-directory -k -j $(words signoff-run $(PROJECT_CHECKS) signoff-eco-level) \
+	    signoff-run $(PROJECT_CHECKS) signoff-eco-level ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_JOBS=$(FULL_SIGNOFF_JOBS)
 
-# The whole run writes its figures to runs/signoff.csv
-# It takes six jobs; the project's checks beside it take a session or two each.
-SIGNOFF_ARGS ?= --record
+# Each level's whole run writes its figures to runs/signoff.csv, in rows of its own name
+# Each takes six jobs; the project's checks beside them take a session or two each. RELEASE=1
+# applies the release bars to both levels, where nothing may be open.
+SIGNOFF_ARGS ?= --record $(if $(filter 1,$(RELEASE)),--release)
 FULL_SIGNOFF_JOBS ?= 6
 signoff-run: SIGNOFF_JOBS = $(FULL_SIGNOFF_JOBS)
 signoff-run:

@@ -1,6 +1,6 @@
 # Amrum-SPF kit-update ECO
 
-.PHONY: eco-kit eco-counts signoff-eco
+.PHONY: eco-kit eco-counts signoff-eco signoff-eco-level eco-clock-report eco-scan-sim ci-early-eco
 
 # The ECO starts from the frozen database of the first closure and writes into a folder of its own
 # A FROZEN_DATABASE other than this build's final.odb is taken as it stands.
@@ -40,7 +40,32 @@ eco-counts: $(ECO_DATABASE) $(FROZEN_DATABASE)
 	FROZEN_DATABASE=$(FROZEN_DATABASE) ECO_DATABASE=$(ECO_DATABASE) BANNED_CELLS=$(ECO_KIT_UPDATE_DIR)/banned_cells.txt \
 	    openroad -no_init -exit scripts/eco_counts.tcl 2>&1 | tee $(ECO_BUILD_DIR)/reports/eco_counts.rpt | grep '^eco_counts'
 
+# Measure the core clock of the ECO database on the kit update's extraction, one session a corner
+# The limits are the specification's (insertion at most 350 ps, skew at most 80 ps); the guard
+# band of the first closure is reported beside them.
+eco-clock-report: $(ECO_FILES)
+	@mkdir -p $(ECO_BUILD_DIR)/reports
+	@status=0; for corner in SS TT FF; do \
+	    DATABASE=$(ECO_BUILD_DIR)/final.odb SPEF=$(ECO_BUILD_DIR)/final.spef KIT_UPDATE_DIR=$(ECO_KIT_UPDATE_DIR) CORNER=$$corner \
+	        $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	        | tee $(ECO_BUILD_DIR)/reports/clock_$$corner.rpt | grep '^clock_report' || status=1; \
+	done; exit $$status
+
+# Shift a pattern through every chain of the ECO database
+# The ECO keeps the chains' order, so the frozen level's chain list serves.
+eco-scan-sim: $(ECO_FILES)
+	@mkdir -p $(ECO_BUILD_DIR)/logs
+	scripts/scan_shift_sim --database $(ECO_BUILD_DIR)/final.odb --chains $(BUILD_DIR)/reports/scan_chains.txt \
+	    --work $(ECO_BUILD_DIR)/scan_sim 2>&1 | tee $(ECO_BUILD_DIR)/logs/scan_sim.log
+
+# Sign off the ECO level with its own checks beside it
+# make signoff runs this once the frozen level's database is written, beside that level's sign-off.
+ECO_PROJECT_CHECKS := eco-counts eco-clock-report eco-scan-sim
+signoff-eco-level: $(ECO_FILES)
+	$(MAKE) --no-print-directory -k -j $(words signoff-eco $(ECO_PROJECT_CHECKS)) signoff-eco $(ECO_PROJECT_CHECKS)
+
 # Sign off the ECO level
+# make signoff passes its own arguments (--record, and --release for a release run).
 ECO_SIGNOFF_ARGS ?=
 signoff-eco: $(ECO_FILES)
 	@mkdir -p $(ECO_BUILD_DIR)/logs
@@ -49,3 +74,14 @@ signoff-eco: $(ECO_FILES)
 	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ECO_BUILD_DIR)/logs/signoff.log | tail -n 1); \
 	echo "$@: $${verdict:-no verdict in $(ECO_BUILD_DIR)/logs/signoff.log}"; \
 	[[ "$$verdict" =~ ^SIGNOFF\ (OPEN|PASS)(\ |$$) ]]
+
+# Judge the ECO level's constraints and taps on this level's placed database, for CI
+# The ECO level's corners name the kit update's extraction rules, which are written here first.
+ci-early-eco: $(BUILD_DIR)/4_place.odb $(KIT_UPDATE_FILES)
+	@mkdir -p $(ECO_KIT_UPDATE_DIR) $(CI_SIGNOFF_DIR)
+	cp $(KIT_UPDATE_FILES) $(ECO_KIT_UPDATE_DIR)
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) -D eco=$(ECO_BUILD_DIR) --early $< \
+	    --out $(CI_SIGNOFF_DIR)/early_eco 2>&1 | tee $(CI_SIGNOFF_DIR)/early_eco.log
+	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(CI_SIGNOFF_DIR)/early_eco.log | tail -n 1); \
+	echo "$@: $${verdict:-no verdict in $(CI_SIGNOFF_DIR)/early_eco.log}"; \
+	[[ "$$verdict" =~ ^SIGNOFF\ (PARTIAL|OPEN|PASS)(\ |$$) ]]
