@@ -1,6 +1,6 @@
 # Amrum-SPF kit-update ECO
 
-.PHONY: eco-kit eco-counts signoff-eco signoff-eco-level eco-clock-report eco-scan-sim ci-early-eco
+.PHONY: eco-kit eco-counts signoff-eco signoff-eco-level eco-clock-report eco-scan-sim ci-early-eco handoff-eco
 
 # The ECO starts from the frozen database of the first closure and writes into a folder of its own
 # A FROZEN_DATABASE other than this build's final.odb is taken as it stands.
@@ -85,3 +85,8 @@ ci-early-eco: $(BUILD_DIR)/4_place.odb $(KIT_UPDATE_FILES)
 	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(CI_SIGNOFF_DIR)/early_eco.log | tail -n 1); \
 	echo "$@: $${verdict:-no verdict in $(CI_SIGNOFF_DIR)/early_eco.log}"; \
 	[[ "$$verdict" =~ ^SIGNOFF\ (PARTIAL|OPEN|PASS)(\ |$$) ]]
+
+# Write the ECO level's hand-off views
+# Its extraction is the kit update's, so its SPEF and timing models carry the new capacitance.
+handoff-eco: $(ECO_FILES)
+	$(MAKE) --no-print-directory handoff-level HANDOFF_DATABASE=$(ECO_BUILD_DIR)/final.odb HANDOFF_DIR=$(ECO_BUILD_DIR)/handoff

@@ -1,10 +1,13 @@
 # Amrum-SPF hand-off views
 
-.PHONY: handoff
+.PHONY: handoff handoff-level
+
+# make handoff writes the views of both levels: this level's here, the ECO level's (handoff-eco)
+# from the kit-update ECO's database into that build folder's handoff/.
+handoff: handoff-level handoff-eco
 
 # Name the routed database to hand off
-# The ECO level on the kit update hands off its own database with the same target, with
-# HANDOFF_DATABASE and HANDOFF_DIR set on the command line.
+# HANDOFF_DATABASE and HANDOFF_DIR, set on the command line of handoff-level, pick another one.
 HANDOFF_DATABASE ?= $(BUILD_DIR)/final.odb
 HANDOFF_SPEF ?= $(HANDOFF_DATABASE:.odb=.spef)
 HANDOFF_NETLIST ?= $(HANDOFF_DATABASE:.odb=.v)
@@ -20,7 +23,7 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN).$(mode)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
                  $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
-handoff: $(HANDOFF_VIEWS)
+handoff-level: $(HANDOFF_VIEWS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views of $(HANDOFF_DATABASE) in $(HANDOFF_DIR)"
 
 # Copy the layout
