@@ -118,8 +118,9 @@ signoff: finish
 
 # Each level's whole run writes its figures to runs/signoff.csv, in rows of its own name
 # Each takes six jobs; the project's checks beside them take a session or two each. RELEASE=1
-# applies the release bars to both levels, where nothing may be open.
-SIGNOFF_ARGS ?= --record $(if $(filter 1,$(RELEASE)),--release)
+# applies the release bars to both levels instead, where nothing may be open and the figures
+# must lie within 2% of those recorded: signoff takes the record from a run of its own.
+SIGNOFF_ARGS ?= $(if $(filter 1,$(RELEASE)),--release,--record)
 FULL_SIGNOFF_JOBS ?= 6
 signoff-run: SIGNOFF_JOBS = $(FULL_SIGNOFF_JOBS)
 signoff-run:
