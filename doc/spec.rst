@@ -409,9 +409,9 @@ global placement. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to
 of ``clk_core``.
 
 ========  ============  ================================================
-Chain     Clock         Flops in the current placement
+Chain     Clock         Flops in runs r20 and r21
 ========  ============  ================================================
-0 to 6    ``clk_core``  1,983 each (one chain 1,984), 13,882 in all
+0 to 6    ``clk_core``  2,044 each (chain 6: 2,045), 14,309 in all
 7         ``clk_reg``   79 (``spf_reg_port`` and its synchronizers)
 ========  ============  ================================================
 
@@ -909,6 +909,32 @@ repair, the clock tree and hold fixing leave the banned cells out, and the
 frozen database holds none. ``make cell-report`` fails on any banned
 instance.
 
+The ECO level, ``amrum_spf_eco``, starts from the first closure's final
+database, which stays as the frozen design's RTL and scripts rebuild it.
+``make kit-update`` writes the update into the build folder and never into
+the repository: the RC settings and a copy of the kit's extraction rules with
+the capacitance of M1 to M4 scaled by 1.10 and of M5 to M7 by 1.06 (each
+layer's old and new value printed), and the banned list above. ``make
+eco-kit`` (``flow/lib/eco_kit.tcl``) then works on the frozen database in a
+build folder of its own:
+
+#. extract with the update's rules and time on that extraction at SS and FF;
+#. swap every banned instance, an SLVT XOR2 or XNOR2 to its LVT twin in
+   place and an ``INVx1`` to the smallest allowed inverter;
+#. swap threshold voltages for slew, setup and hold, as the first closure's
+   ECO stage does, with 5 ps of setup and hold on the update's extraction;
+#. only if a miss or a resized cell is left, repair with new cells on an
+   incremental global route, place the new and resized cells with every
+   other cell locked, and route again only the nets whose pins changed and
+   those of the cells beside them;
+#. write the database, netlist, DEF and GDS, and extract and time the result.
+
+Its sign-off configuration gives each corner the update's extraction rules
+and names the frozen database as the start of ``[frozen]``, which keeps the
+outline, pins, ports and logic. ``make eco-counts`` counts the added,
+removed and resized instances against the frozen database and fails at 15%
+of its instances or on any banned instance.
+
 
 Checks
 ------
@@ -957,5 +983,17 @@ it runs.
        TT misses the specification's limit, and reports the first closure
        targets beside.
 
-``make signoff`` runs every check in the table except ``whatif`` after the
-``signoff`` command. CI runs ``check-floorplan`` on the placed design.
+   * - ``scripts/eco_counts.tcl`` (``make eco-counts``)
+     - Compares the ECO level's database with the frozen one, instance by
+       instance, fill and taps aside, and fails when the added, removed and
+       resized instances reach 15% of the frozen count, or on any instance
+       of a banned cell.
+   * - ``make eco-clock-report``, ``make eco-scan-sim``
+     - The clock report on the ECO level's database and its kit-update
+       extraction, and the scan shift through every chain of that database.
+
+``make signoff`` runs the ``signoff`` command on ``amrum_spf`` with every
+check of the table beside it, and, once the frozen database is written, the
+kit-update ECO and the ``signoff`` command on ``amrum_spf_eco`` with the ECO
+checks beside it. CI runs ``check-floorplan`` on the placed design and the
+early sign-off of both levels.
