@@ -181,9 +181,11 @@ of the revised closure and ECO flow against the budgets.
      - medium
      - Slew, capacitance and fanout are repaired after the clock tree and at
        global route on that stage's parasitics at the slow corner, with a
-       10% slew and capacitance margin. The routed-database ECO is left only
-       the last few, which it repairs by threshold-voltage swaps where it
-       can, since a swap moves no wire.
+       10% slew and capacitance margin, and 20% on slew at global route,
+       where r20's extraction read a wire-dominated net 21% above its
+       global-route estimate. The routed-database ECO is left only the last
+       few, which it repairs by threshold-voltage swaps where it can, since
+       a swap moves no wire. On r21 the routed database has no slew miss.
      - ``signoff`` electrical check at every corner, on ``amrum_spf`` and
        ``amrum_spf_eco``
    * - R17

@@ -9,15 +9,23 @@ with its Liberty models. What the block does at its ports and registers is
 given in the Amrum-SPF interface document. How it is built is given in the
 Amrum-SPF specification.
 
-The figures in this document come from the r19 routed database after its
-threshold-voltage ECO, unless a paragraph names another source. They will be
-refreshed from the final run.
+The figures in this document come from run r21 (``make signoff`` at commit
+8683181, with the stages built from an empty folder at 6077226) and from
+``make handoff`` on its two databases, unless a paragraph names another
+source. The block is delivered at two levels: ``amrum_spf``, the first
+closure on the installed kit, and ``amrum_spf_eco``, the same layout re-closed
+by ECO on the updated kit. In r21 the kit-update ECO changed no instance, so
+both levels have one netlist, one layout and one set of pins; their timing
+views differ by the update's extraction.
 
 
 Views
 -----
 
-``make handoff`` writes the views into ``handoff/`` in the build folder.
+``make handoff`` writes the views of ``amrum_spf`` into ``handoff/`` in its
+build folder, and those of ``amrum_spf_eco`` into ``handoff/`` in the ECO's
+build folder (``build/amrum_spf_eco/handoff/``), under the same file names.
+Take the views of the level that matches the kit of the chip.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +74,7 @@ Outline and pins
 The die is 361.800 x 180.900 um (65,450 um2), with the origin at its
 lower-left corner, in orientation R0. Pins on the west and east edges are on
 M4, and pins on the south edge on M5. The table gives their positions along
-the edge in the r19 database. The floorplan script keeps each interface on
+the edge in the r21 database. The floorplan script keeps each interface on
 its side, and the stream, hit and register buses in bus order, but the exact
 positions can move between runs.
 
@@ -164,25 +172,29 @@ timing derate, and they start at the pin with an ideal edge.
      - ``clk_reg`` earliest (ps)
      - ``clk_reg`` latest (ps)
    * - SS
-     - 209.8
-     - 291.6
-     - 37.3
-     - 43.5
+     - 211.7 (216.6)
+     - 294.1 (297.9)
+     - 37.6 (37.9)
+     - 43.6 (43.9)
    * - TT
-     - 173.2
-     - 225.9
-     - 29.3
-     - 34.6
+     - 175.1 (179.1)
+     - 225.4 (228.6)
+     - 29.6 (29.8)
+     - 34.7 (34.9)
    * - FF
-     - 156.0
-     - 203.0
-     - 25.2
-     - 30.1
+     - 157.5 (159.9)
+     - 191.9 (195.1)
+     - 25.4 (25.6)
+     - 30.1 (30.3)
+
+The first figure is the model of ``amrum_spf``, the figure in brackets that
+of ``amrum_spf_eco`` on the kit update's extraction.
 
 The block's own check of the limit adds the 5% late derate and a
-``BUFx4_ASAP7_75t_R`` driving the clock pin, and so reads more. On the r19
-routed database before its ECO it measured 329.4 ps of insertion and 70.9 ps
-of skew at SS (``make clock-report``).
+``BUFx4_ASAP7_75t_R`` driving the clock pin, and so reads more. On r21 it
+measured 332.1 ps of insertion and 71.5 ps of skew at SS (``make
+clock-report``), and 336.1 ps and 70.3 ps on the kit update's extraction
+(``make eco-clock-report``).
 
 The setup and hold arcs of the models are taken at the block's clock pin,
 so they contain the insertion delay. The stream inputs, for example, need up
@@ -244,7 +256,7 @@ chain's order to ``reports/scan_chains.txt`` in the build folder.
    * - Chain
      - Clock
      - Ports
-     - Flops in r19
+     - Flops in r21
      - At ``scan_out``
    * - 0 to 5
      - ``clk_core``
@@ -292,22 +304,23 @@ sign-off's IR check.
 
 The specification allows 2% of static drop on each rail. The block's drop and
 the chip's drop up to the block's bumps add, so the 2% is shared between the
-two levels. The whole sign-off run on the r19 routed database measured
-1.09% (7.65 mV of 0.70 V at TT) on the worse rail, at the workload's power
-of 120.35 mW with the macros counted at the specification's 9 mW and 5 mW.
-That leaves 0.91% (6.4 mV) to the chip level, from its supply through the
-package, the bumps and any chip grid to the bumps of every copy. Each copy
-draws about 172 mA on each rail at that power, so the chip must deliver about
-2.75 A per rail to the sixteen copies and keep the drop at each copy's bumps
-within the 0.91%.
+two levels. The whole sign-off run of r21 measured 1.15% (7.24 mV of 0.63 V
+at SS) on the worse rail, on both levels, at the workload's power of
+120.34 mW at SS (120.40 mW on the kit update's extraction) with the macros
+counted at the specification's 9 mW and 5 mW. That leaves 0.85% (5.4 mV at
+SS) to the chip level, from its supply through the package, the bumps and
+any chip grid to the bumps of every copy. Each copy draws about 191 mA on
+each rail at that power and voltage, so the chip must deliver about 3.1 A
+per rail to the sixteen copies and keep the drop at each copy's bumps within
+the 0.85%.
 
 
 Rebuilding the views
 --------------------
 
-``make handoff`` builds every view of the routed database in the build
-folder. Run ``make finish`` first, since the target uses the database as it
-stands and does not run the flow. It reads these variables.
+``make handoff`` builds every view of both routed databases. Run ``make
+finish`` and ``make eco-kit`` first, or ``make signoff``, since the target
+takes the databases as they stand. It reads these variables.
 
 ==================  ===================================  =====================================
 Variable            Default                              Meaning
@@ -319,10 +332,12 @@ HANDOFF_GDS         the database's name with ``.gds``    Its layout
 HANDOFF_DIR         ``$(BUILD_DIR)/handoff``             Folder of the views
 ==================  ===================================  =====================================
 
-The ECO level on the kit update is handed off with the same target, with
-HANDOFF_DATABASE naming its final database and HANDOFF_DIR a folder of its
-own. Its SPEF is then extracted with the kit update's rules, and its models
-and SDC files are timed on that extraction.
+``make handoff`` runs ``handoff-level`` with these defaults, and
+``handoff-eco``, which runs it again with HANDOFF_DATABASE naming the ECO
+level's final database and HANDOFF_DIR its build folder's ``handoff/``. That
+level's SPEF is extracted with the kit update's rules, and its models and SDC
+files are timed on that extraction. Either level alone is ``make
+handoff-level`` or ``make handoff-eco``.
 
 Each view is remade when its inputs change, and each step prints what it
 wrote. The models print the insertion delay that they publish, and the
@@ -343,5 +358,5 @@ SDC                               ``flow/lib/handoff_sdc.tcl``, one session for 
                                   with SS and FF loaded and the extraction read
 ================================  ==========================================================
 
-On the r19 database the whole target took about six minutes with two jobs
-(``make -j 2 handoff``).
+On r21 the whole target took 10 minutes for both levels with two jobs
+(``make -j 2 handoff``), beside the two levels' sign-off runs.

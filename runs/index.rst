@@ -7,7 +7,8 @@ setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
 placement estimates. A dash means the stage was not reached.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``; the one committed
-is r20's whole run, on the ECO stage's database with its swaps alone.
+holds r21's whole runs of both levels, ``amrum_spf`` and ``amrum_spf_eco``, in
+rows of their names.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +223,13 @@ is r20's whole run, on the ECO stage's database with its swaps alone.
      - 0 router markers; 0 deck markers
      - 8,455 (sign-off)
      - :doc:`r20_closure`
+   * - r21
+     - 6077226, 8683181
+     - detailed route, ECO by swaps, kit-update ECO, whole sign-off of both levels
+     - +24.5
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 router markers; 0 deck markers
+     - 8,469 (sign-off)
+     - :doc:`r21_closure`
