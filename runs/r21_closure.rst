@@ -149,3 +149,15 @@ What was not run
   the two commits.
 - The ECO scripts' fallback of new cells with an incremental detailed route
   did not run, since nothing needed it. It stopped twice on r20 (DRT-1231).
+
+Weakness found
+--------------
+
+A bad-input probe of ``make eco-scan-sim``, with two neighbouring flops of
+chain 3 swapped in the chain listing, passed: the check judges each flop's
+place by the bit that it holds after one pseudo-random pattern, and both
+places expected the same bit. The check proves length, inversion and the
+shift through every chain, but not the order of the listing. The same probe
+of the clock report, against a 60 ps skew limit, failed as it should::
+
+   clock_report: FAIL clk_core skew 70.3 ps at SS exceeds 60 ps

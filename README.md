@@ -96,7 +96,16 @@ mode's hold exception at the macros' write data (`make shift-fanout`). At
 the ECO level they count the instances that the ECO changed and those that
 the kit update bans (`make eco-counts`), and repeat the clock report and the
 chain shift on its database (`make eco-clock-report`, `make eco-scan-sim`).
-Each of these checks has been seen to fail on a bad input.
+`make eco-counts` has been seen to fail on a database with 7,008 swaps and
+on one with a planted SLVT XOR2, and the clock report on the ECO level's
+database against a 60 ps skew limit.
+
+One weakness of the scan check is known. `make scan-sim` judges each flop's
+place in a chain by the bit that it holds after one pseudo-random pattern, so
+a swap of two flops in the listing passes wherever the pattern puts the same
+expected bit on both places: two neighbours of chain 3 swapped in the listing
+of r21's ECO database passed. Length, inversion and the shift itself are
+judged in full; the order of the listing is not proved.
 
 ## Building
 
