@@ -138,11 +138,36 @@ what-if setup, +7.2 ps at SS at ``u_window_and.cand_window_any[4]`` (20
 stages) against the 15 ps guard; the limit is met there, and the ECO level
 measures the same +7.2 ps. Skew at SS, 71.5 ps, now meets the 72 ps guard.
 
+Release bars on r21's databases
+-------------------------------
+
+With the record committed (6755acf), ``make signoff RELEASE=1`` ran in the
+same folder at that commit, to try the release bars before a release run.
+It took every stage as it was. Beside it ran a clean-clone CI check and a
+bad-input probe of the scan check.
+
+- ``amrum_spf_eco`` passed under the release bars, with its figures within
+  2% of the record (record check, 20 of 20 figures equal)::
+
+     signoff-eco: SIGNOFF PASS amrum_spf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+- ``amrum_spf`` has no verdict. The kernel's out-of-memory killer stopped
+  its ``signoff`` process (7.8 GB resident) about six minutes in, after
+  equiv had passed, with the other level's run, CI and the probe on the
+  machine's 47 GB::
+
+     Out of memory: Killed process 32337 (python3) total-vm:11861744kB, anon-rss:7767664kB
+     make[1]: *** [Makefile:127: signoff-run] Error 137
+
+  The record run of both levels side by side, with nothing else on the
+  machine, had finished. A release run should have the machine to itself.
+
 What was not run
 ----------------
 
 - The release run: ``make signoff RELEASE=1`` on a clean checkout with an
-  empty build folder, both levels with the release bars.
+  empty build folder, both levels with the release bars. The trial above
+  judged only ``amrum_spf_eco`` under those bars.
 - The sign-off step of r21 was not run from the empty folder at its final
   commit: the stages were built at 6077226, and ``make signoff`` at 8683181
   took them as they were, since no stage's inputs differ in content between
