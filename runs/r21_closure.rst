@@ -162,12 +162,18 @@ bad-input probe of the scan check.
   The record run of both levels side by side, with nothing else on the
   machine, had finished. A release run should have the machine to itself.
 
+- ``make signoff-run RELEASE=1`` at 83aaa7f then ran ``amrum_spf`` alone
+  under the release bars (09:32 to 10:23), with its figures within 2% of the
+  record. Memory in use peaked at 17.8 GB::
+
+     signoff-run: SIGNOFF PASS amrum_spf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 
 - The release run: ``make signoff RELEASE=1`` on a clean checkout with an
-  empty build folder, both levels with the release bars. The trial above
-  judged only ``amrum_spf_eco`` under those bars.
+  empty build folder, both levels with the release bars. The trials above
+  judged both levels under those bars on r21's databases, in two runs.
 - The sign-off step of r21 was not run from the empty folder at its final
   commit: the stages were built at 6077226, and ``make signoff`` at 8683181
   took them as they were, since no stage's inputs differ in content between

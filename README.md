@@ -35,11 +35,11 @@ The project's own checks of both levels pass. The kit-update ECO changed no
 instance: the frozen database already keeps the banned cells out and meets
 every limit on the update's extraction (setup +7.2 ps at SS). The release
 run (`make signoff RELEASE=1` from an empty build folder, with the release
-bars on both levels) has not been made. A trial of the release bars on r21's
-databases passed `amrum_spf_eco` (30 checks, figures within 2% of the
-record), while `amrum_spf` got no verdict: the out-of-memory killer stopped
-its run, with CI running beside it. `runs/r21_closure.rst` gives what was
-run. The RTL is frozen at commit ee49c7a.
+bars on both levels) has not been made. Trials of the release bars on r21's
+databases passed both levels, each with its figures within 2% of the record
+(`amrum_spf_eco` 30 checks; `amrum_spf` 29, in a run of its own after the
+first trial's was stopped by the out-of-memory killer with CI beside it).
+`runs/r21_closure.rst` gives what was run. The RTL is frozen at commit ee49c7a.
 
 ## Targets and results
 
