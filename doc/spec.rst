@@ -950,9 +950,13 @@ it runs.
    * - Check
      - What it holds
    * - ``scripts/scan_shift_sim`` (``make scan-sim``)
-     - Shifts a pattern through every chain of a stitched database (the
-       placed one unless ``SCAN_DATABASE`` names another) and checks each
-       chain's length, inversion and order against the stitch's listing.
+     - Shifts a pseudo-random pattern through every chain of a stitched
+       database (the final one unless ``SCAN_DATABASE`` names another) and
+       checks each chain's length and inversion at ``scan_out``. It then
+       shifts 32 cycles more and reads every flop after each, so that each
+       flop's 32 states must equal the 32-bit window of the pattern that its
+       listed place gives; the windows of a chain's places are checked to
+       differ, so the listing's order is proved for the simulated netlist.
    * - ``scripts/reset_sim`` (``make reset-sim``)
      - Runs the RTL in Icarus from unknown flops and fails if ``in_ready``,
        ``hit_valid``, ``reg_ack`` or ``scan_out`` is unknown after its reset.

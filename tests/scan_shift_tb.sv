@@ -7,6 +7,7 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam real PERIOD = 10.0;
   localparam int MAX_CYCLES = 8192;
+  localparam int SNAPSHOTS = 32;
 
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
@@ -79,7 +80,7 @@ module scan_shift_tb;
 
   initial begin
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 2300;
-    if (cycles > MAX_CYCLES) $fatal(1, "scan_shift_tb: at most %0d cycles", MAX_CYCLES);
+    if (cycles + SNAPSHOTS > MAX_CYCLES) $fatal(1, "scan_shift_tb: at most %0d cycles", MAX_CYCLES - SNAPSHOTS);
     if (!$value$plusargs("reg_chains=%h", reg_chains)) reg_chains = 8'h80;
     for (int c = 0; c < CHAINS; c++) begin
       state[c] = 32'h9e37_79b9 ^ (32'h0101_0101 * (c + 1));
@@ -126,16 +127,27 @@ module scan_shift_tb;
     reg_done = 1;
   end
 
-  // Report the bits in and out, then every flop's state in chain order
+  // Shift every chain SNAPSHOTS cycles more, and write every flop's state after each of them
+  // Each flop's states then form a SNAPSHOTS-bit window of its chain's pattern, which places the
+  // flop in its chain, where a single state would pass a swap of two neighbours half the time.
   initial begin
     wait (core_done && reg_done);
+    for (int s = 0; s < SNAPSHOTS; s++) begin
+      for (int c = 0; c < CHAINS; c++) drive(c);
+      #(PERIOD / 2) begin clk_core = 1'b1; clk_reg = 1'b1; end
+      #(PERIOD / 2) begin clk_core = 1'b0; clk_reg = 1'b0; end
+      for (int c = 0; c < CHAINS; c++) begin
+        shifted_out[c][sampled[c]] = scan_out[c];
+        sampled[c]++;
+      end
+      report_flops(s);
+    end
     #(PERIOD);
     for (int c = 0; c < CHAINS; c++) begin
       print_bits("SCANIN", c, shifted_in[c], driven[c]);
       print_bits("SCANOUT", c, shifted_out[c], sampled[c]);
     end
-    report_flops();
-    $display("scan_shift_tb: done");
+    $display("scan_shift_tb: done, %0d snapshots", SNAPSHOTS);
     $finish;
   end
 

@@ -103,12 +103,13 @@ chain shift on its database (`make eco-clock-report`, `make eco-scan-sim`).
 on one with a planted SLVT XOR2, and the clock report on the ECO level's
 database against a 60 ps skew limit.
 
-One weakness of the scan check is known. `make scan-sim` judges each flop's
-place in a chain by the bit that it holds after one pseudo-random pattern, so
-a swap of two flops in the listing passes wherever the pattern puts the same
-expected bit on both places: two neighbours of chain 3 swapped in the listing
-of r21's ECO database passed. Length, inversion and the shift itself are
-judged in full; the order of the listing is not proved.
+`make scan-sim` proves each chain's order as well as its length and
+inversion: after the shift it reads every flop in 32 further cycles, and each
+flop's 32 states must be the window of the pattern that its listed place
+gives, the windows of a chain's places all differing. Until this version the
+check read each flop once, after one pattern, and a swap of two neighbours in
+the listing could pass (two neighbours of chain 3 swapped in
+the listing of r21's ECO database passed).
 
 ## Building
 
