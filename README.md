@@ -109,7 +109,11 @@ flop's 32 states must be the window of the pattern that its listed place
 gives, the windows of a chain's places all differing. Until this version the
 check read each flop once, after one pattern, and a swap of two neighbours in
 the listing could pass (two neighbours of chain 3 swapped in
-the listing of r21's ECO database passed).
+the listing of r21's ECO database passed). The check with snapshots has been
+seen to fail on two bad listings written by `tests/cases/swap_scan_listing.py`
+from a placed database's listing (chain 3 places 1,000 and 1,001; chain 5
+places 700 and 702), each at the two swapped places, and to pass on the
+listing itself.
 
 ## Building
 
