@@ -12,7 +12,10 @@ Amrum-SPF specification.
 The figures in this document come from run r21 (``make signoff`` at commit
 8683181, with the stages built from an empty folder at 6077226) and from
 ``make handoff`` on its two databases, unless a paragraph names another
-source. The block is delivered at two levels: ``amrum_spf``, the first
+source. Release 1.0 (``make signoff RELEASE=1`` at commit 70fd01e, from an
+empty build folder) rebuilt both levels and measured the same figures, and
+``make handoff`` on its databases printed the same insertion delays for every
+model. The block is delivered at two levels: ``amrum_spf``, the first
 closure on the installed kit, and ``amrum_spf_eco``, the same layout re-closed
 by ECO on the updated kit. In r21 the kit-update ECO changed no instance, so
 both levels have one netlist, one layout and one set of pins; their timing
@@ -359,4 +362,6 @@ SDC                               ``flow/lib/handoff_sdc.tcl``, one session for 
 ================================  ==========================================================
 
 On r21 the whole target took 10 minutes for both levels with two jobs
-(``make -j 2 handoff``), beside the two levels' sign-off runs.
+(``make -j 2 handoff``), beside the two levels' sign-off runs; on release
+1.0's databases, with nothing beside it, 10 minutes as well (24 files, 11
+views a level).

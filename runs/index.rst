@@ -233,3 +233,13 @@ rows of their names.
      - 0 router markers; 0 deck markers
      - 8,469 (sign-off)
      - :doc:`r21_closure`
+   * - release 1.0
+     - 70fd01e
+     - everything from an empty build folder; whole sign-off of both levels under the release bars, SIGNOFF PASS both
+     - +24.5
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 router markers; 0 deck markers
+     - 8,469 (sign-off)
+     - :doc:`release_1_0`

@@ -8,9 +8,11 @@ sub-patterns of each flagged group exactly against the window, and returns
 one 64-bit record for every exact hit. It is built in ASAP7 with eight
 fakeram7_256x256 table macros and two fakeram_256x128 fragment banks.
 
-<img src="runs/r21_final.png" alt="Final database of r21" width="600">
+<img src="runs/r21_final.png" alt="Final database of release 1.0 and r21" width="600">
 
-The picture is the final database of run r21 (`make picture`): cells in
+The picture is the final database of release 1.0 at commit 70fd01e (`make
+picture`; byte for byte the picture of run r21, whose layout the release
+repeats exactly): cells in
 grey, signal wires on M3 to M7 in colour and the macros in yellow. The table
 row runs along the north edge in lane order, with the capture and staging
 registers in the channels between facing macros. The fragment banks stand in
@@ -23,29 +25,27 @@ updated kit (banned cells, wire capacitance raised by 10% on M1 to M4 and 6%
 on M5 to M7). Only SIGNOFF PASS from the `signoff` command counts as signed
 off.
 
-**Status: both levels signed off; release 1.0 not yet run.** Run r21 built
-every stage from an empty build folder in a clean clone at commit 6077226,
-from synthesis to the final database and the kit-update ECO, all from make.
-Its sign-off step stopped at once, because `signoff` takes a record and a
-release in runs of their own. `make signoff` at 8683181 then ran in the same
-folder, took every stage as it was (no stage's inputs had changed in
-content), and gave **SIGNOFF PASS amrum_spf** (28 checks passed) and
-**SIGNOFF PASS amrum_spf_eco** (29 passed), recorded in `runs/signoff.csv`.
-The project's own checks of both levels pass. The kit-update ECO changed no
-instance: the frozen database already keeps the banned cells out and meets
-every limit on the update's extraction (setup +7.2 ps at SS). The release
-run (`make signoff RELEASE=1` from an empty build folder, with the release
-bars on both levels) has not been made. Trials of the release bars on r21's
-databases passed both levels, each with its figures within 2% of the record
-(`amrum_spf_eco` 30 checks; `amrum_spf` 29, in a run of its own after the
-first trial's was stopped by the out-of-memory killer with CI beside it).
-`runs/r21_closure.rst` gives what was run. The RTL is frozen at commit ee49c7a.
+**Status: release 1.0 at commit 70fd01e; both levels signed off under the
+release bars.** The release run, `make signoff RELEASE=1` in a clean clone
+of 70fd01e with an empty build folder, built every stage of both levels from
+synthesis, with no step by hand, in 3 h 14 min, and gave **SIGNOFF PASS
+amrum_spf** (28 checks passed) and **SIGNOFF PASS amrum_spf_eco** (29
+passed), each within 2% of the record in `runs/signoff.csv` (r21's). The
+project's own checks of both levels passed in the same run. The kit-update
+ECO changed no instance: the frozen database already keeps the banned cells
+out and meets every limit on the update's extraction (setup +7.2 ps at SS).
+The `lock` check was not applicable in the release run, which stood where no
+locked limits lay beside the clone; `signoff run --only lock` on the same
+clone with the locked limits in place passed on both levels.
+`runs/release_1_0.rst` gives what was run and what was not. Nothing is open.
+The RTL is frozen at commit ee49c7a.
 
 ## Targets and results
 
-Figures are from r21: the whole sign-off runs of both levels in `make
-signoff` at 8683181, and the project's checks that it ran on the same
-databases (stages built at 6077226). The guard band is the first closure's
+Figures are from release 1.0 (commit 70fd01e): the whole sign-off runs of
+both levels under the release bars and the project's checks that it ran on
+the same databases. Every figure equals r21's (stages at 6077226, sign-off at
+8683181), whose record the release was compared with. The guard band is the first closure's
 own target for the kit update, not a limit.
 
 | Target | Limit (guard band) | `amrum_spf` | `amrum_spf_eco` (kit update) |
