@@ -17,7 +17,7 @@ SETUP      := flow/$(DESIGN)/setup.tcl
 OPENROAD_LIB := flow/lib/load.tcl flow/lib/checks.tcl flow/lib/reports.tcl
 SDC_FILES  := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn global_place place ci ci-bench ci-flow ci-layout ci-early signoff signoff-run clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place ci ci-bench ci-flow ci-layout ci-early signoff signoff-run signoff-run-then-v2 clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -97,6 +97,7 @@ ci:
 
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory -j 2 ci-early ci-early-eco
+	$(MAKE) --no-print-directory -j 2 ci-early-v2 ci-bench-v2
 	$(MAKE) --no-print-directory check-floorplan
 
 ci-bench:
@@ -109,12 +110,23 @@ ci-early: $(BUILD_DIR)/4_place.odb
 # PROJECT_CHECKS lists the project's own checks, which run beside signoff's, each to its end
 # whether the others pass or not (make -k); make names each one that failed. Makefiles that add a
 # check append its target to the list.
-# The ECO level (amrum_spf_eco) starts from this level's final database, so its kit-update ECO
-# and then its own whole run go on beside this level's run, with its own checks.
+# All three databases are built first: the kit-update level (amrum_spf_eco) from this level's
+# final database, and version 2 (amrum_spf_v2) from the kit-update level's. At most two whole
+# runs then go side by side, because a third beside them, or a detailed route beside two, runs
+# the machine out of memory. This level's run is followed by version 2's, and the kit-update
+# level's goes beside them, each with its own checks.
 PROJECT_CHECKS := clock-report check-floorplan
-signoff: finish
-	$(MAKE) --no-print-directory -k -j $(words signoff-run $(PROJECT_CHECKS) signoff-eco-level) \
-	    signoff-run $(PROJECT_CHECKS) signoff-eco-level ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_JOBS=$(FULL_SIGNOFF_JOBS)
+signoff: finish eco-kit v2-eco
+	$(MAKE) --no-print-directory -k -j $(words signoff-run-then-v2 $(PROJECT_CHECKS) signoff-eco-level) \
+	    signoff-run-then-v2 $(PROJECT_CHECKS) signoff-eco-level \
+	    ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" V2_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_JOBS=$(FULL_SIGNOFF_JOBS)
+
+# Run this level's whole run, then version 2's with its checks, whether the first passed or not
+signoff-run-then-v2:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-v2-level || status=1; \
+	exit $$status
 
 # Each level's whole run writes its figures to runs/signoff.csv, in rows of its own name
 # Each takes six jobs; the project's checks beside them take a session or two each. RELEASE=1
@@ -129,4 +141,4 @@ signoff-run:
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-include flow/lib/kit_update.mk flow/lib/back.mk flow/lib/power.mk flow/lib/verify.mk flow/lib/handoff.mk flow/lib/eco_kit.mk flow/lib/eco_v2.mk
+include flow/lib/kit_update.mk flow/lib/back.mk flow/lib/power.mk flow/lib/verify.mk flow/lib/handoff.mk flow/lib/eco_kit.mk flow/lib/eco_v2.mk flow/lib/eco_v2_signoff.mk

@@ -9,7 +9,10 @@ severity, the fix or the reason for none, and the testbench run or flow run
 that covers it. Testbench runs are named by their plusargs. Any later change
 to the architecture is reviewed in the same way and added here. Findings R14
 to R18 come from the first full pass (run r15), and R19 to R21 from the review
-of the revised closure and ECO flow against the budgets.
+of the revised closure and ECO flow against the budgets. After release 1.0, a
+faster speed grade by timing ECO was read against the budgets (R22 to R25) and
+is not planned, and version 2, the functional ECO that adds STALL_CYCLES, was
+reviewed before its scripts were written (R26 to R30).
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +243,91 @@ of the revised closure and ECO flow against the budgets.
        from leaves up to 80 um away).
      - ``signoff`` clocks check on ``amrum_spf`` and ``amrum_spf_eco``,
        ``make clock-report`` (clock-pin slew at TT), the what-if run
+   * - R22
+     - A speed grade of 1.2 GHz (833 ps) by timing ECO on the released
+       layout. The window network's worst endpoint
+       (``u_window_and.cand_window_any[4]``, 20 stages) has +7.2 ps at 909 ps
+       on the kit update's extraction, after the released ECO's swaps were
+       already asked for 15 ps there, so it misses by about 69 ps.
+     - high
+     - No speed grade by ECO alone. A faster grade needs the window network
+       rebalanced within its five cycles and a new closure of every level.
+     - Not planned.
+   * - R23
+     - At 833 ps, ``hit_ready`` keeps its 480 ps input delay and leaves
+       326 ps for the select that fans out to the 64 ``hit_data`` load
+       enables. That path took about 391 ps in r15, where it was the worst.
+     - high
+     - A faster grade needs the hit output's load taken by a clock gate or
+       a register, which is an RTL change.
+     - Not planned.
+   * - R24
+     - A resized cell changes width and pins, so it is routed again like a
+       new cell. The released ECO route rerouted neighbours over the whole
+       die and stopped twice with DRT-1231 on untouched pins.
+     - medium
+     - Only the changed nets are routed, with every other wire held.
+     - Carried into version 2 (R28).
+   * - R25
+     - The testbench runs the workload at the design's 0.909 ns unless
+       ``+period_ns`` is given, so the power check of a faster level would
+       use the wrong period.
+     - medium
+     - A faster level sets its power workload's period.
+     - Not planned.
+   * - R26
+     - Every released case reads ID with a full mask and expects
+       0x5350_0120, and the registers case writes word 0x09 and expects 0.
+       On the patched RTL all ten testbench runs fail at their first ID
+       read, so the testbench, gate simulation and mutants fail.
+     - high
+     - The patches under ``eco/`` cover the model and the case generator
+       too. make regenerates the cases into the version-2 copy, and the
+       level's design description names them.
+     - Version-2 testbench runs (``make ci-bench-v2``), gate simulation and
+       mutants in ``amrum_spf_v2``'s whole run. The released testbench was
+       seen to fail all ten runs on the patched RTL.
+   * - R27
+     - Synthesis folds the ID constant into the read-select logic of
+       ``read_local[8]`` and ``read_local[9]``, so no tie cell drives it. A
+       script that changes tie connections leaves ID at 0x5350_0120, and
+       the rtl check fails on those registers.
+     - high
+     - The cones of ``read_local[8]`` and ``read_local[9]`` are copied from
+       the reference synthesis, like every ``read_local`` bit that gains
+       the STALL_CYCLES term.
+     - ``signoff`` rtl and equiv checks on ``amrum_spf_v2``, and the ID read
+       in every version-2 testbench run and its gate simulation.
+   * - R28
+     - Routing only the changed cells' nets stopped with DRT-1231 at an
+       untouched flop's pin (r17). The released ECO route then rerouted
+       neighbours (3,304 nets, 1 h 27 min, 29.6 GB in r17) and still
+       stopped twice in r20.
+     - high
+     - Slew, hold and setup are repaired on the incremental global route
+       first. One detailed route then takes the changed nets alone, in a
+       scratch session from the DEF in which every other net is special
+       wiring, and the new wiring is joined back. Pin access of the new
+       cells and their neighbours is checked before the route.
+     - The ECO's count of rerouted nets (``make v2-eco-counts``), and the
+       routing and drc checks of ``amrum_spf_v2``.
+   * - R29
+     - About 34 new flops have no clock leaf. Hung on the nearest leaf, they
+       would give it about 52 sinks and pass the 60 ps clock-pin slew limit
+       at TT.
+     - medium
+     - The new flops get leaves of their own (at most 20 sinks within
+       24 um), fed from the branch that drives the register unit's leaves.
+       Clock figures are checked on the kit update's extraction before the
+       route.
+     - ``make v2-clock-report`` and the ``signoff`` clocks check on
+       ``amrum_spf_v2``.
+   * - R30
+     - Three whole sign-off runs side by side (about 18 GB each), or the ECO
+       route (about 29 GB) beside two, exceed the 47 GB machine. The
+       out-of-memory killer already stopped one sign-off run in r21.
+     - medium
+     - ``make signoff`` builds all three databases first and runs at most
+       two whole sign-off runs at a time. A release run takes about four
+       and a half hours.
+     - The release run's record.

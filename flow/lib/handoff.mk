@@ -2,9 +2,9 @@
 
 .PHONY: handoff handoff-level
 
-# make handoff writes the views of both levels: this level's here, the ECO level's (handoff-eco)
-# from the kit-update ECO's database into that build folder's handoff/.
-handoff: handoff-level handoff-eco
+# make handoff writes the views of every level: this level's here, and the kit-update level's
+# (handoff-eco) and version 2's (handoff-v2) from their databases into their build folders' handoff/.
+handoff: handoff-level handoff-eco handoff-v2
 
 # Name the routed database to hand off
 # HANDOFF_DATABASE and HANDOFF_DIR, set on the command line of handoff-level, pick another one.

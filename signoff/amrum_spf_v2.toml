@@ -1,0 +1,97 @@
+# Amrum-SPF version 2
+
+include = ["signoff/amrum_spf_v2.limits.toml", "signoff/amrum_spf.sources.toml"]
+design = "$v2/src/design.json"
+
+# The kit-update level's build folder and version 2's (signoff run ... -D eco=DIR -D v2=DIR)
+[vars]
+eco = "build/amrum_spf_eco"
+v2 = "build/amrum_spf_v2"
+
+# The reference synthesis of the patched RTL is the level's synthesized netlist
+[files]
+synth = "$v2/1_synth.v"
+odb = "$v2/final.odb"
+gds = "$v2/final.gds"
+
+# Every corner is extracted with the kit update's rules, as copied into the version-2 folder
+[[corner]]
+name = "SS"
+rcx = "$v2/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "$v2/kit_update/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "$v2/kit_update/rcx_patterns.rules"
+
+# The ECO adds and removes cells, but keeps the outline, the pins, the ports and every other cell
+[frozen]
+start = "$eco/final.odb"
+keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
+reason = "version 2 is a functional ECO on the kit-update level's routed database"
+
+# Judge the static IR drop at SS, as the specification's power grid section sets it
+[power]
+corner = "SS"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/amrum_spf.func.sdc", "constraints/amrum_spf.crossings.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/amrum_spf.scan_shift.sdc", "constraints/amrum_spf.crossings.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and the chains are stitched in layout; the RTL leaves scan_in unread and ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin is asserted and released through two-flop synchronizers of its own clock (u_core_reset_sync, u_in_reset_sync, u_hit_reset_sync on clk_core, u_reg_reset_sync on clk_reg)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "register port request, held until acknowledged, into clk_core through u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "core acknowledge of the four-phase handshake into clk_reg through u_reg_port.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage"]
+reason = "core reset state into clk_reg through u_reg_port.u_core_reset_sync, so that no reg_ack is given while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "access held in clk_reg registers from the start of a request until its acknowledge, and taken by clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data held in clk_core registers while the handshake is open, and taken into reg_rdata only after the synchronized acknowledge"
