@@ -11,6 +11,13 @@ Amrum-SPF specification.
 The block has one parameter, ``GROUPS`` (match groups per table row, 16 to 32,
 default 32). Where a figure below depends on it, it is given for the default.
 
+Two versions of the block exist. Version 2 adds the STALL_CYCLES register,
+which counts the cycles in which the stream waited for ``in_ready``, and reads
+0x02 in the version field of ID. The ports and every other register behave the
+same in both versions. The Since column of the register map gives the version
+that introduced each register, and text that applies to version 2 alone is
+marked (version 2).
+
 
 Ports
 -----
@@ -292,7 +299,8 @@ Beats without candidates pass at full rate while the engines are busy, as long
 as the candidate queue has room. Above these rates ``in_ready`` falls. The
 sustained figure that the testbench measures (``scan_bytes_per_cycle``,
 payload bytes accepted per cycle over the measured window) must be at least
-7.9.
+7.9. In version 2, STALL_CYCLES counts the cycles that ``in_ready`` held a beat
+back.
 
 While CTRL.ENABLE is 0, ``in_ready`` is low. Beats already accepted are
 processed, and an open unit stays open.
@@ -322,74 +330,94 @@ Register map
 
 Addresses are word addresses. Addresses not listed read 0 and ignore writes,
 and so do register bits not listed. No register has a side effect on read.
+In version 1, address 0x09 is unused in this way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 24 10 14 42
+   :widths: 10 22 9 16 8 35
 
    * - Address
      - Name
      - Access
      - Reset
+     - Since
      - Fields
    * - 0x00
      - ID
      - RO
-     - 0x5350_0120
-     - [31:16] 0x5350, [15:8] version 0x01, [7:0] ``GROUPS``
+     - 0x5350_0120 (version 1), 0x5350_0220 (version 2)
+     - 1
+     - [31:16] 0x5350, [15:8] version, [7:0] ``GROUPS``
    * - 0x01
      - CTRL
      - RW
      - 0x0
+     - 1
      - [0] ENABLE, the stream is accepted
    * - 0x02
      - STATUS
      - RO, W1C
      - 0x1
+     - 1
      - [0] IDLE (RO), [1] FLOOD, [2] PROTOCOL_ERROR, [3] CMD_ERROR (all three
        W1C)
    * - 0x03
      - FLOOD_LIMIT
      - RW
      - 0xFFFF_FFFF
+     - 1
      - Candidate count above which FLOOD is set
    * - 0x04
      - UNIT_CANDIDATES
      - RO
      - 0x0
+     - 1
      - Candidates of the open unit, 0 when no unit is open
    * - 0x05
      - LAST_UNIT_CANDIDATES
      - RO
      - 0x0
+     - 1
      - Candidates of the last closed unit
    * - 0x06
      - MAX_UNIT_CANDIDATES
      - RW
      - 0x0
+     - 1
      - Largest running count of any unit since the register was last written
    * - 0x07
      - FLOOD_CONTEXT
      - RO
      - 0x0
+     - 1
      - [11:0] context of the unit that last set FLOOD
    * - 0x08
      - ROW_CMD
      - WO
      - none
+     - 1
      - [7:0] row, [10:8] select, [13:12] op. Reads 0.
+   * - 0x09
+     - STALL_CYCLES
+     - RW
+     - 0x0
+     - 2
+     - ``clk_core`` cycles in which a beat waited while CTRL.ENABLE was set
    * - 0x10 to 0x17
      - ROW_DATA
      - RW
      - none (unknown)
+     - 1
      - Write staging, word 0 to 7
    * - 0x18 to 0x1F
      - ROW_RESULT
      - RO
      - none (unknown)
+     - 1
      - Row returned by the last read command, word 0 to 7
 
-The ID reset value is given for ``GROUPS`` = 32 (0x5350_0110 at 16).
+The ID reset values are given for ``GROUPS`` = 32. At 16 they are
+0x5350_0110 and 0x5350_0210.
 
 STATUS.IDLE reads 1 when no beat, candidate or record is inside the block,
 ``hit_valid`` is low and the candidate counters have taken every count. It
@@ -470,6 +498,23 @@ counted as one.
 The counters are updated a few cycles after the beat is accepted. They are
 exact when STATUS.IDLE reads 1, and you should read them then.
 
+Stall count (version 2)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+STALL_CYCLES adds one for every ``clk_core`` cycle in which ``in_valid`` is
+high, ``in_ready`` is low and CTRL.ENABLE is set. These are the cycles that
+backpressure costs the stream. A beat that waits while ENABLE is 0 is not
+counted. The count saturates at 0xFFFF_FFFF. A write sets the value, and
+counting continues from it. ``rst_core_n`` clears the count, and ``rst_reg_n``
+leaves it.
+
+Each waiting cycle is added three cycles after it is seen at the ports. A
+read while beats are held back therefore returns the count as it stood a few
+cycles before the read was taken, which happens between the rise of
+``reg_req`` and ``reg_ack``. The count is exact when STATUS.IDLE reads 1, like
+the candidate counts, and you should read it then. To measure one period,
+write 0 at idle, run the traffic and read the register at the next idle.
+
 
 Requests that meet
 ------------------
@@ -499,6 +544,13 @@ or unit.
      - The flag stays set.
    * - MAX_UNIT_CANDIDATES write and a count update in the same cycle
      - The write wins. Updates resume with the next beat.
+   * - STALL_CYCLES write and a counted cycle in the same cycle (version 2)
+     - The write wins, and that cycle is not added. Counting resumes in the
+       next cycle, so the register holds the written value plus every cycle
+       counted after the write.
+   * - STALL_CYCLES read while cycles are counted (version 2)
+     - Allowed. The value lags the ports as given under Stall count, and is
+       exact at idle.
    * - Table write while a unit is open
      - Allowed, the unit stays open. The next beat's windows are filtered on
        its own lanes only. A table write can add candidates but never removes
@@ -516,6 +568,14 @@ or unit.
        cycle.
    * - CTRL.ENABLE cleared while beats are inside
      - ``in_ready`` falls, the beats inside finish, the open unit stays open.
+   * - CTRL.ENABLE set while a beat waits (version 2)
+     - ``in_ready`` rises one cycle after ENABLE, so STALL_CYCLES counts
+       exactly one cycle, the one in which ENABLE is set and ``in_ready`` is
+       still low.
+   * - ``rst_core_n`` asserted while cycles are counted (version 2)
+     - STALL_CYCLES is cleared at the edge at which the reset takes effect,
+       and waiting cycles not yet added are lost. After the release it stays
+       0, even while a beat waits, until you set ENABLE again.
    * - Register access while ``rst_core_n`` is asserted
      - No ``reg_ack`` while the core is in reset. The access is carried out
        after the core reset releases. A write is applied after the reset, and
@@ -550,13 +610,14 @@ after ``rst_core_n`` stays low until you set CTRL.ENABLE again.
 
 ``rst_core_n`` alone empties every queue and pipeline, withdraws
 ``hit_valid``, closes the open unit, and returns CTRL, STATUS, FLOOD_LIMIT,
-the counters and FLOOD_CONTEXT to their reset values. After it, STATUS reads
-0x1 and CTRL.ENABLE is 0, and you must set ENABLE again. Table and fragment
-contents and the ROW_DATA staging are kept.
+the counters (STALL_CYCLES too, in version 2) and FLOOD_CONTEXT to their reset
+values. After it, STATUS reads 0x1 and CTRL.ENABLE is 0, and you must set
+ENABLE again. Table and fragment contents and the ROW_DATA staging are kept.
 
 ``rst_reg_n`` alone returns the register port to idle with ``reg_ack`` low.
-The core is not reset, and scanning continues. The port starts no new request
-until the core has dropped the acknowledge of the access it was holding.
+The core is not reset, and scanning continues. In version 2, STALL_CYCLES
+keeps its count. The port starts no new request until the core has dropped
+the acknowledge of the access it was holding.
 
 ``scan_mode`` must be 0 in functional use. When it is 1, each reset pin acts
 directly on its domain, bypassing its synchronizers.

@@ -30,7 +30,7 @@ handoff-v2: $(V2_FILES)
 	$(MAKE) --no-print-directory handoff-level HANDOFF_DATABASE=$(V2_BUILD_DIR)/final.odb HANDOFF_DIR=$(V2_BUILD_DIR)/handoff
 
 # Check version 2's sources for CI: lock, design and bench on the patched copies
-ci-bench-v2: $(V2_DESIGN)
+ci-bench-v2: $(V2_DESIGN) $(V2_KIT_UPDATE_FILES)
 	signoff run signoff/$(DESIGN)_v2.toml -j $(SIGNOFF_JOBS) -D eco=$(ECO_BUILD_DIR) -D v2=$(V2_BUILD_DIR) \
 	    --only lock,design,bench --out $(CI_SIGNOFF_DIR)/bench_v2 2>&1 | tee $(CI_SIGNOFF_DIR)/bench_v2.log
 	@verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(CI_SIGNOFF_DIR)/bench_v2.log | tail -n 1); \
