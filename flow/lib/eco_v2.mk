@@ -47,3 +47,56 @@ $(V2_BUILD_DIR)/1_synth.v: $(V2_STAMPS)/synth.hash
 	@mkdir -p $(V2_BUILD_DIR)/logs
 	@echo "v2-synth: $(words $(V2_RTL_FILES)) patched RTL files"
 	BUILD_DIR=$(V2_BUILD_DIR) RTL_FILES="$(V2_RTL_FILES)" yosys -q -l $(V2_BUILD_DIR)/logs/1_synth.log -c flow/lib/synth.tcl
+
+# Carry version 2 into the kit-update level's routed database, up to the repair on the global route
+# The start is the kit-update level's final database with its extraction and the kit update's
+# files beside it. V2_START_DIR picks another copy of that level.
+.PHONY: v2-repair
+V2_START_DIR ?= $(ECO_BUILD_DIR)
+V2_START_FILES := $(addprefix $(V2_START_DIR)/,final.odb final.spef kit_update/setRC.tcl kit_update/rcx_patterns.rules kit_update/banned_cells.txt)
+V2_REPAIR_FILES := $(addprefix $(V2_BUILD_DIR)/,eco_5_repair.odb eco_5_repair.v eco_5_repair.guide reports/eco_v2_route_nets.txt reports/scan_chains.txt)
+
+v2-repair: $(V2_REPAIR_FILES)
+
+# Stage inputs, judged by content
+V2_REPAIR_INPUTS := $(V2_START_FILES) $(V2_BUILD_DIR)/1_synth.v $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) \
+                    flow/lib/eco_v2.tcl flow/lib/eco_v2_procs.tcl flow/lib/scan_procs.tcl flow/lib/eco_swap.tcl scripts/clock_report.tcl
+
+$(V2_STAMPS)/repair.hash: FORCE $(V2_START_FILES) $(V2_BUILD_DIR)/1_synth.v
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(V2_REPAIR_INPUTS)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Copy the new and changed registers' cones, stitch, clock, place and repair
+# Each step writes its own database (eco_1_cones to eco_5_repair) beside the results. The script
+# run by hand with ECO_V2_FROM_STEP=N in its environment starts again from the database before
+# step N.
+$(V2_REPAIR_FILES) &: $(V2_STAMPS)/repair.hash
+	@mkdir -p $(V2_BUILD_DIR)/logs
+	BUILD_DIR=$(V2_BUILD_DIR) START_DATABASE=$(V2_START_DIR)/final.odb START_SPEF=$(V2_START_DIR)/final.spef \
+	    KIT_UPDATE_DIR=$(V2_START_DIR)/kit_update REFERENCE_NETLIST=$(V2_BUILD_DIR)/1_synth.v \
+	    $(OPENROAD) flow/lib/eco_v2.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2.log | $(PROGRESS)
+
+# Route the changed nets alone with every other net held, then fill and write the level's views
+# The route list and the repaired database come from the stage above; the route itself runs in a
+# scratch session of its own from the database's DEF.
+.PHONY: v2-route
+V2_ROUTE_FILES := $(addprefix $(V2_BUILD_DIR)/final.,odb def v spef gds)
+
+v2-route: $(V2_ROUTE_FILES)
+
+# Stage inputs, judged by content
+V2_ROUTE_INPUTS := $(V2_BUILD_DIR)/eco_5_repair.odb $(V2_BUILD_DIR)/reports/eco_v2_route_nets.txt \
+                   $(V2_START_DIR)/kit_update/setRC.tcl $(V2_START_DIR)/kit_update/rcx_patterns.rules \
+                   $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco_v2_route.tcl flow/lib/eco_v2_route_scratch.tcl \
+                   flow/lib/eco_v2_nets.py flow/lib/kit_update_extract.tcl flow/lib/stream_gds.py
+
+$(V2_STAMPS)/route.hash: FORCE $(V2_REPAIR_FILES)
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(V2_ROUTE_INPUTS)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(V2_ROUTE_FILES) &: $(V2_STAMPS)/route.hash
+	@mkdir -p $(V2_BUILD_DIR)/logs
+	BUILD_DIR=$(V2_BUILD_DIR) KIT_UPDATE_DIR=$(V2_START_DIR)/kit_update \
+	    $(OPENROAD) flow/lib/eco_v2_route.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2_route.log | $(PROGRESS)
