@@ -936,6 +936,87 @@ removed and resized instances against the frozen database and fails at 15%
 of its instances or on any banned instance.
 
 
+Version 2
+---------
+
+Version 2 adds the STALL_CYCLES register at word 0x09 and reads 0x02 in the
+version field of ID (0x5350_0220). The interface document gives the register
+and its behaviour where requests meet. The stall is registered beside the
+input stage (``u_stream_in.stall``, from ``in_valid``, the core's view of the
+ready register and CTRL.ENABLE), and that one bit is registered again beside
+the register unit (``u_regs.stall_seen``) before the 32-bit counter
+(``u_regs.stall_cycles``), so no bus crosses the die and the count lags the
+ports by three cycles. The word select is decoded with the other selects
+(``u_regs.is_stall_cycles``). That makes 35 new flops.
+
+Version 2 is built as a functional ECO on the routed database of
+``amrum_spf_eco``, not as a new layout, and is signed off as a third level,
+``amrum_spf_v2``, with the limits of ``amrum_spf_eco``. The released RTL,
+testbench, model, case generator and scripts stay as they are, so ``make``
+still rebuilds the two released levels exactly. The changes are patches under
+``eco/``: ``rtl.patch`` for the RTL and ``bench.patch`` for the testbench, the
+model and the case generator. ``make v2-sources`` applies them to a copy in
+``build/amrum_spf_v2/src``, generates the version-2 cases there and writes the
+level's design description (``eco/v2_design.py``), which names the patched
+copies and gives every testbench run the folder of the new cases. Every
+released case reads ID and expects version 1, so none of them passes on
+version 2.
+
+``make v2-synth`` synthesizes the patched RTL once, with the flow's own
+synthesis script, settings and ``dont_use`` list, into the reference netlist.
+It is the level's synthesized netlist for sign-off. No tool computes a
+functional patch, so ``flow/lib/eco_v2.tcl`` carries the difference into the
+kit-update level's final database. Each step finds its cells and nets by
+query and saves a database:
+
+#. Read the reference netlist and find the new registers, the flops that the
+   database lacks. The changed registers are the 32 ``u_regs.read_local``
+   bits, whose read word gains the STALL_CYCLES term. Bits 8 and 9 also carry
+   the ID change, because synthesis folds the ID constant into their select
+   logic and no tie cell drives it. A structural comparison of the two
+   syntheses cannot find this list, because ABC maps unchanged modules
+   differently in each run, so the script names it. The equiv and rtl checks
+   prove every register and so judge whether it is complete.
+#. Copy the fan-in cone of each new and changed register from the reference,
+   with the reference's register names and new gate names under the prefix
+   ``eco_v2_``. Buffers of the reference are left out, and a leaf that the
+   database carries on a buffer tree (the core reset, for example) is taken
+   from the tree's buffer nearest to the new gate. The gates left without a
+   load are removed.
+#. Make every new flop a scan twin (``SDFHx1``) and insert each unit's new
+   flops into the ``clk_core`` chain link nearest them, so that the chain
+   grows by their number, and write the new chain listing.
+#. Give the new flops clock leaves of their own, built as the tree's leaves
+   are (a leaf buffer at the centre of at most 20 sinks within 24 um), hung
+   on the branch net that feeds the nearest leaf of the same unit. Hanging
+   them on existing leaves would take clock-pin slew past its limit and would
+   change the frozen tree's sinks.
+#. Place the new cells with every released cell locked, and check clock
+   insertion, skew and clock-pin slew on the kit update's RC before any
+   route.
+#. Repair slew, hold and setup on the incremental global route in the order
+   of the kit-update ECO, renaming every cell and net that the repair adds
+   with the ``eco_v2_`` prefix.
+
+``flow/lib/eco_v2_route.tcl`` then routes only the nets of new or changed
+cells. The router otherwise also moves neighbours and clock trunks, and it
+stopped with DRT-1231 on untouched pins in an earlier ECO trial. It checks
+the pin access of the new cells and of the cells in their rows and the rows
+beside them, and routes in a scratch session read from the DEF, in which
+every other net is special wiring. The routed nets' wiring is joined back
+into the patched design, and the held nets' wiring is compared with the
+start's. The stage then fills the rows, writes the final database, netlist,
+DEF and GDS, and extracts with the kit update's rules.
+
+``signoff/amrum_spf_v2.toml`` includes the version-2 limits, gives every
+corner the kit update's extraction rules, and names the kit-update level's
+final database as the start of ``[frozen]``. It keeps the outline, pins, pin
+order, ports, placement and clock tree, except for the ECO's own cells (the
+``eco_v2_`` prefix and the new registers' names) and the gates that the ECO
+removes, so it shows that no other cell moved and no other clock connection
+changed.
+
+
 Checks
 ------
 
@@ -995,9 +1076,23 @@ it runs.
    * - ``make eco-clock-report``, ``make eco-scan-sim``
      - The clock report on the ECO level's database and its kit-update
        extraction, and the scan shift through every chain of that database.
+   * - ``make v2-eco-counts``
+     - Compares version 2's database with the kit-update level's, and fails
+       when the added, removed and resized instances reach 2% of the start's
+       count, on any banned instance, or when a net whose wiring changed is
+       not a net of a new or changed cell (``scripts/rerouted_nets.tcl``).
+   * - ``make v2-clock-report``, ``make v2-scan-sim``, ``make v2-cell-report``,
+       ``make v2-reset-sim``
+     - The clock report on version 2's database and extraction, the scan
+       shift through every chain with the listing that the ECO writes (every
+       scan flop of the netlist listed), the cell report, and the reset
+       simulation of the patched RTL.
 
-``make signoff`` runs the ``signoff`` command on ``amrum_spf`` with every
-check of the table beside it, and, once the frozen database is written, the
-kit-update ECO and the ``signoff`` command on ``amrum_spf_eco`` with the ECO
-checks beside it. CI runs ``check-floorplan`` on the placed design and the
-early sign-off of both levels.
+``make signoff`` first builds the databases of all three levels. It then
+runs the ``signoff`` command on ``amrum_spf`` and on ``amrum_spf_eco`` side
+by side, each with its checks of the table beside it, and on
+``amrum_spf_v2`` with its own checks once the first level's run has ended,
+so that no more than two whole runs share the machine. CI runs
+``check-floorplan`` on the placed design, the early sign-off of every level
+(version 2's on its reference netlist), and version 2's lock, design and
+testbench checks on its patched copies.

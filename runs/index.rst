@@ -243,3 +243,13 @@ rows of their names.
      - 0 router markers; 0 deck markers
      - 8,469 (sign-off)
      - :doc:`release_1_0`
+   * - r22
+     - ac83d2a
+     - version 2: ECO to the repaired incremental global route (detailed route not completed)
+     - +6.7 (global route estimate)
+     - 0
+     - +6.9 (FF)
+     - \-
+     - \-
+     - 8,682 (placed)
+     - :doc:`r22_v2_eco`

@@ -19,11 +19,13 @@ registers in the channels between facing macros. The fragment banks stand in
 the south-east corner with the hit queue beside the hit pins, and the logic
 band lies below the row.
 
-The block has two sign-off levels: `amrum_spf`, the first closure on the
-installed kit, and `amrum_spf_eco`, the same layout re-closed by ECO on the
-updated kit (banned cells, wire capacitance raised by 10% on M1 to M4 and 6%
-on M5 to M7). Only SIGNOFF PASS from the `signoff` command counts as signed
-off.
+The block has two released sign-off levels: `amrum_spf`, the first closure
+on the installed kit, and `amrum_spf_eco`, the same layout re-closed by ECO on
+the updated kit (banned cells, wire capacitance raised by 10% on M1 to M4 and
+6% on M5 to M7). A third level, `amrum_spf_v2`, is version 2 of the block
+(the STALL_CYCLES register at word 0x09 and ID 0x5350_0220), built as a
+functional ECO on the released layout of `amrum_spf_eco`. Only SIGNOFF PASS
+from the `signoff` command counts as signed off.
 
 **Status: release 1.0 at commit 70fd01e; both levels signed off under the
 release bars.** The release run, `make signoff RELEASE=1` in a clean clone
@@ -37,8 +39,20 @@ out and meets every limit on the update's extraction (setup +7.2 ps at SS).
 The `lock` check was not applicable in the release run, which stood where no
 locked limits lay beside the clone; `signoff run --only lock` on the same
 clone with the locked limits in place passed on both levels.
-`runs/release_1_0.rst` gives what was run and what was not. Nothing is open.
-The RTL is frozen at commit ee49c7a.
+`runs/release_1_0.rst` gives what was run and what was not. The RTL is
+frozen at commit ee49c7a.
+
+**Version 2 is not signed off, and release 1.1 has not run.** Its RTL,
+testbench, model and case changes are patches under `eco/`, and its bench
+passes on the patched copies (10 runs; mutants 29 of 30 and 18 of 20 caught,
+coverage 100% of lines and 99.5% of branches). The ECO script has carried it
+into the kit-update level's routed database up to the repair on the
+incremental global route (run r22: 441 instances added and 87 removed of
+42,567, 1.24%; setup +6.7 ps at SS on the global route's estimate; clock
+insertion and skew as released). The detailed route of its 666 changed nets
+has not completed, so the level has no final database, no sign-off run and
+no hand-off views yet. `runs/r22_v2_eco.rst` records what ran and what did
+not.
 
 ## Targets and results
 
@@ -76,6 +90,24 @@ own target for the kit update, not a limit.
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | same |
 | Scan shift through every chain | all 8 | all 8 shift with the listed length and inversion | all 8 |
 | Reset simulation, four-state | no unknown control output | pass | RTL as frozen |
+
+Version 2 (`amrum_spf_v2`) has the limits of `amrum_spf_eco`. Its figures so
+far come from run r22, which stopped before the detailed route, and from its
+bench checks. It has no routed figures yet.
+
+| Target | Limit or plan target | `amrum_spf_v2` (r22, before the detailed route) |
+|---|---|---|
+| ID and STALL_CYCLES | as the interface document | bench passes on the patched RTL (10 runs) |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (the release's three survivors; 19 more mutants of the new logic, made by hand, all caught) |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches |
+| Size of the change | under 2% of 42,567 instances | 441 added, 87 removed, 0 resized (1.24%) |
+| Banned instances | 0 | 0 |
+| Core clock, kit update's RC, before any route | insertion <= 350 ps, skew <= 80 ps, clock-pin slew <= 60 ps at TT | insertion 336.1 / 254.5 / 214.9 ps, skew 69.3 / 39.7 / 28.6 ps at SS / TT / FF, slew 47.0 ps at TT (estimates for the changed nets) |
+| Setup at SS | WNS >= 0 | +6.7 ps on the global route's estimate |
+| Hold | >= 0 | +13.5 ps at SS, +6.9 ps at FF on the same estimate |
+| Scan shift through every chain | all 8 | all 8 on the repaired netlist with the new listing |
+| Nets rerouted | only those of new or changed cells | not routed |
+| Whole sign-off | SIGNOFF PASS | not run |
 
 GROUPS is 32, the largest setting, which synthesizes to about 40,400 cells.
 
@@ -119,26 +151,31 @@ listing itself.
 
 The project needs these installed tools: the machine's `signoff` command
 (the project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Python 3, Tcl and the ASAP7 platform of the
-OpenROAD flow scripts under `$FLOW_HOME/platforms/asap7`. Only SIGNOFF PASS
-from `signoff run signoff/amrum_spf.toml` and `signoff run
-signoff/amrum_spf_eco.toml` counts as signed off.
+Icarus Verilog, KLayout, Python 3, Tcl, GNU patch and the ASAP7 platform of
+the OpenROAD flow scripts under `$FLOW_HOME/platforms/asap7`. Only SIGNOFF
+PASS from `signoff run signoff/amrum_spf.toml`, `signoff run
+signoff/amrum_spf_eco.toml` and `signoff run signoff/amrum_spf_v2.toml`
+counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutant and coverage checks, the flow through detailed placement, the early sign-off of both levels and the floorplan check |
+| `make ci` | The test command: lock, design, bench, mutant and coverage checks, the flow through detailed placement, the early sign-off of every level and the floorplan check, and version 2's lock, design and bench checks on its patched copies |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement |
 | `make cts`, `make groute`, `make route` | Clock tree, global and detailed routing |
 | `make eco` | Slew, hold and setup repair on the routed database, on extracted parasitics (setup on the kit update's extraction too): threshold-voltage swaps first, which move no wire, then new or resized cells with a detailed route for what the swaps leave |
 | `make finish` | Final database, netlist, extraction and GDS, from the ECO stage's database |
-| `make signoff` | Everything to GDS and the kit-update ECO, then the whole `signoff run` of both levels (each written to `runs/signoff.csv` in rows of its name) with the project's own checks beside them; `RELEASE=1` applies the release bars instead of recording |
+| `make signoff` | Every level's database to GDS (the first closure, the kit-update ECO and version 2), then the whole `signoff run` of each level with the project's own checks beside it, at most two runs at a time (each written to `runs/signoff.csv` in rows of its name); `RELEASE=1` applies the release bars instead of recording |
 | `make eco-kit` | The kit-update ECO on the final database, in `build/amrum_spf_eco/`: extraction with the update's rules, banned cells swapped, slew, hold and setup repaired, new cells placed and routed only where swaps leave a miss |
 | `make eco-counts`, `make eco-clock-report`, `make eco-scan-sim` | The ECO's added, removed, resized and banned instances against the frozen database (fails at 15%); its clock report on the update's extraction; a shift through every chain of its database |
+| `make v2-sources`, `make v2-synth` | Version 2's patched copies of the RTL, bench, model and cases with its design description, in `build/amrum_spf_v2/src/`; the patched RTL synthesized once as the ECO's reference |
+| `make v2-repair`, `make v2-route` | The version-2 ECO on the kit-update level's final database: cones copied, scan, clock leaves, placement and repair on the global route; then the route of the changed nets and the final views |
+| `make signoff-v2`, `make handoff-v2` | Version 2's whole sign-off run and hand-off views |
+| `make v2-eco-counts`, `make v2-clock-report`, `make v2-scan-sim`, `make v2-cell-report`, `make v2-reset-sim` | Version 2's own checks: changed and banned instances and rerouted nets against the start, clock figures, a shift through every chain with the new listing, cell counts, and the reset simulation of the patched RTL |
 | `make clock-report` | Core clock insertion, skew and clock-pin slew at SS, TT and FF, each beside its limit and the guard band |
 | `make whatif` | The final database timed with the kit update's scaled extraction (setup at SS, clock figures at every corner) |
 | `make kit-update` | Writes the kit update's scaled RC settings and extraction rules into the build folder, and lists the banned cells |
 | `make picture` | Layout picture of the final database |
-| `make handoff` | Hand-off views of both levels, each in its build folder's `handoff/`: GDS, LEF abstract, Liberty model per corner with the clock insertion delay, netlist, SPEF per corner, SDC per mode (see `doc/integration.rst`) |
+| `make handoff` | Hand-off views of every level, each in its build folder's `handoff/`: GDS, LEF abstract, Liberty model per corner with the clock insertion delay, netlist, SPEF per corner, SDC per mode (see `doc/integration.rst`) |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, chains, layers |
 | `make scan-sim` | A pattern shifted through every scan chain of the netlist |
 | `make reset-sim` | Four-state reset simulation of the RTL in Icarus |
@@ -155,6 +192,7 @@ content of its inputs changes. `build/` may be a link to a cache folder.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | Version 2's patches to the RTL, bench, model and case generator, and the generator of its design description |
 | `tb/`, `tests/` | Self-checking bench, its vectors, and the scan and reset benches |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by mode: `func`, `scan_shift`, and the crossings |
