@@ -141,4 +141,4 @@ signoff-run:
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-include flow/lib/kit_update.mk flow/lib/back.mk flow/lib/power.mk flow/lib/verify.mk flow/lib/handoff.mk flow/lib/eco_kit.mk flow/lib/eco_v2.mk flow/lib/eco_v2_signoff.mk
+include flow/lib/kit_update.mk flow/lib/back.mk flow/lib/power.mk flow/lib/verify.mk flow/lib/handoff.mk flow/lib/eco_kit.mk flow/lib/eco_v2.mk flow/lib/eco_v2_signoff.mk flow/lib/eco_v2_checks.mk
