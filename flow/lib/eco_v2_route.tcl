@@ -1,0 +1,243 @@
+# Version-2 ECO route and final views
+
+set stage_input $::env(BUILD_DIR)/eco_5_repair.odb
+source flow/lib/load.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+set ::clock_tree_built 1
+foreach sdc $sdc_func { read_constraints $sdc }
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set route_dir $build_dir/route
+file mkdir $route_dir
+puts "eco_v2_route: start database $stage_input, output in $build_dir"
+
+# Take the kit update's RC and extraction rules
+set kit_update_dir $::env(KIT_UPDATE_DIR)
+foreach file {setRC.tcl rcx_patterns.rules} {
+    if {![file exists $kit_update_dir/$file]} {
+        error "eco_v2_route: the kit update's $file is missing from $kit_update_dir"
+    }
+}
+source $kit_update_dir/setRC.tcl
+
+# Read the nets to route
+set handle [open $report_dir/eco_v2_route_nets.txt]
+set route_names [lsort -unique [split [string trim [read $handle]] \n]]
+close $handle
+set route_nets [dict create]
+set problems {}
+foreach name $route_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        lappend problems "$name is not in the database"
+        continue
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        lappend problems "$name is a supply or special net"
+    } elseif {[$net getWire] ne "NULL"} {
+        lappend problems "$name still has wires"
+    } elseif {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend problems "$name has no global route guides"
+    }
+    dict set route_nets $name $net
+}
+
+# Check that every other net kept its wires
+set held 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $route_nets [$net getName]]} continue
+    incr held
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend problems "[$net getName] is not listed but has no wires"
+    }
+}
+foreach problem [lrange $problems 0 19] {
+    puts "eco_v2_route: $problem"
+}
+if {[llength $problems]} {
+    error "eco_v2_route: [llength $problems] problems with the route list $report_dir/eco_v2_route_nets.txt"
+}
+puts "eco_v2_route: [dict size $route_nets] nets to route, $held nets held"
+
+# Check the placement before the route
+check_placement -verbose -report_file_name $report_dir/eco_v2_route_placement.rpt
+
+# Write the start DEF, the route list and its guides for the scratch session
+write_def $route_dir/start.def
+set handle [open $route_dir/route_nets.txt w]
+puts $handle [join [dict keys $route_nets] \n]
+close $handle
+set handle [open $route_dir/route_nets.guide w]
+dict for {name net} $route_nets {
+    puts $handle "$name\n("
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $handle ")"
+}
+close $handle
+
+# Route the changed nets in a scratch session with every other net held
+set route_start [clock seconds]
+exec env ROUTE_DIR=$route_dir /usr/bin/time -f "%e %M" -o $route_dir/route_time.txt \
+    openroad -no_init -exit -threads $thread_count flow/lib/eco_v2_route_scratch.tcl \
+    |& tee $route_dir/scratch.log >@ stdout
+set handle [open $route_dir/route_time.txt]
+lassign [lindex [split [string trim [read $handle]] \n] end] route_seconds route_peak_kb
+close $handle
+set handle [open $route_dir/route_result.txt]
+set route_result [dict create {*}[read $handle]]
+close $handle
+puts [format "eco_v2_route: scratch route of %d nets took %.0f s, peak %.1f GB, %d violations" \
+    [dict size $route_nets] $route_seconds [expr {$route_peak_kb / 1048576.0}] [dict get $route_result violations]]
+if {[dict get $route_result violations]} {
+    error "eco_v2_route: the route left [dict get $route_result violations] violations, listed in $route_dir/route_drc.rpt"
+}
+
+# Cut the routed nets' wiring out of the scratch DEF
+exec python3 flow/lib/eco_v2_nets.py cut --routed-def $route_dir/routed.def --nets $route_dir/route_nets.txt \
+    --out $route_dir/routed_nets.def >@ stdout 2>@ stderr
+
+# Read the routed wiring into a database of its own
+set routed_db [odb::dbDatabase_create]
+odb::read_lef $routed_db $tech_lef
+odb::read_def [$routed_db getTech] $route_dir/routed_nets.def
+set routed_block [[$routed_db getChip] getBlock]
+
+# Return a layer rule of this database for one of the routed database's
+proc rule_of {rule} {
+    global block tech
+    set layer [$tech findLayer [[$rule getLayer] getName]]
+    set ndr [$rule getNonDefaultRule]
+    if {$ndr eq "NULL"} {
+        return [$layer getTechLayerRule]
+    }
+    set target [$block findNonDefaultRule [$ndr getName]]
+    if {$target eq "NULL"} {
+        error "eco_v2_route: no non-default rule [$ndr getName] in the database"
+    }
+    return [$target getLayerRule $layer]
+}
+
+# Copy one net's wire, opcode for opcode, from the routed database into this one
+# Junctions refer to the shape ids of the wire being written, so each source id is mapped to its
+# copy's. A patch's offsets are read from the wire's data, since the decoder cannot return them.
+proc copy_wire {source_net net} {
+    global block tech
+    set source [$source_net getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $source
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set ids [dict create]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        set rule {}
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set type [$decoder getWireType]
+            set layer [$tech findLayer [[$decoder getLayer] getName]]
+            if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                $decoder next
+                set rule [list [rule_of [$decoder getRule]]]
+            }
+        }
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+            $encoder newPath $layer $type {*}$rule
+        } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+            $encoder newPath [dict get $ids [$decoder getJunctionValue]] $type {*}$rule
+        } elseif {$opcode == $odb::dbWireDecoder_SHORT} {
+            $encoder newPathShort [dict get $ids [$decoder getJunctionValue]] $layer $type {*}$rule
+        } elseif {$opcode == $odb::dbWireDecoder_VWIRE} {
+            $encoder newPathVirtualWire [dict get $ids [$decoder getJunctionValue]] $layer $type {*}$rule
+        } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+            dict set ids $id [$encoder addPoint {*}[$decoder getPoint]]
+        } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            dict set ids $id [$encoder addPoint {*}[$decoder getPoint_ext]]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            dict set ids $id [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set via [$block findVia [[$decoder getVia] getName]]
+            if {$via eq "NULL"} {
+                set via [odb::dbVia_copy $block [$decoder getVia]]
+            }
+            dict set ids $id [$encoder addVia $via]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            $encoder addRect {*}[lmap offset {0 1 2 3} { $source getData [expr {$id + $offset}] }]
+        } else {
+            error "eco_v2_route: [$net getName] holds wire opcode $opcode, which the copy does not take"
+        }
+    }
+    $encoder end
+}
+
+# Join the routed wiring into the database
+foreach name [dict keys $route_nets] {
+    set source_net [$routed_block findNet $name]
+    if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} continue
+    copy_wire $source_net [dict get $route_nets $name]
+}
+odb::dbDatabase_destroy $routed_db
+puts "eco_v2_route: routed wiring joined into the database"
+
+# Fill the new cells' gaps and tie the new cells to the supplies
+set fillers {}
+foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set before_fill [llength [$block getInsts]]
+filler_placement -prefix eco_v2_FILLER_ $fillers
+puts "eco_v2_route: [expr {[llength [$block getInsts]] - $before_fill}] fillers placed"
+global_connect
+check_placement -verbose -report_file_name $report_dir/eco_v2_route_placement.rpt
+
+# Write the database, DEF and netlist
+# Extraction drops the router's patches, so these are written first and extracted elsewhere.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [list FILLER* TAPCELL*] $build_dir/final.v
+
+# Compare every held net's routing with the start, byte for byte in the DEF
+set failed [catch {exec python3 flow/lib/eco_v2_nets.py compare --start-def $route_dir/start.def --final-def $build_dir/final.def \
+    --nets $route_dir/route_nets.txt --routed-def $route_dir/routed.def --report $report_dir/eco_v2_route_nets_compare.rpt} comparison]
+puts $comparison
+regexp {(\d+) changed;} $comparison -> held_changed
+if {$failed || ![info exists held_changed]} {
+    error "eco_v2_route: the held or routed nets differ from the start or the scratch route, listed in $report_dir/eco_v2_route_nets_compare.rpt"
+}
+
+# Check antennas on the joined wiring
+check_antennas -report_file $report_dir/eco_v2_route_antennas.rpt
+
+# Extract the result with the kit update's rules in a session of its own and time it
+exec env EXTRACT_DB=$build_dir/final.odb EXTRACT_SPEF=$build_dir/final.spef KIT_UPDATE_DIR=$kit_update_dir \
+    openroad -no_init -exit flow/lib/kit_update_extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
+report_stage eco_v2_final
+foreach corner $corners {
+    puts [format "eco_v2_route: %s setup %.1f ps, hold %.1f ps" $corner \
+        [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+
+# Stream the GDS
+set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
+set gds_files [lmap tag $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_ $tag _220121a.gds }]
+exec klayout -zz -r flow/lib/stream_gds.py \
+    -rd tech_file=$platform_dir/KLayout/asap7.lyt \
+    -rd def_file=$build_dir/final.def \
+    -rd lef_files=[join $lefs ,] \
+    -rd gds_files=[join $gds_files ,] \
+    -rd top=$design \
+    -rd allow_empty=fakeram.* \
+    -rd out_file=$build_dir/final.gds >@ stdout 2>@ stderr
+
+# Summarize the route
+set summary [format "%d nets routed in %.0f s at a peak of %.1f GB, %d violations, %d held nets changed" \
+    [dict size $route_nets] $route_seconds [expr {$route_peak_kb / 1048576.0}] [dict get $route_result violations] $held_changed]
+set handle [open $report_dir/eco_v2_route.rpt w]
+puts $handle $summary
+close $handle
+puts "eco_v2_route: $summary"
