@@ -21,6 +21,16 @@ by ECO on the updated kit. In r21 the kit-update ECO changed no instance, so
 both levels have one netlist, one layout and one set of pins; their timing
 views differ by the update's extraction.
 
+Version 2 of the block (``amrum_spf_v2``) is a functional ECO on the layout
+of ``amrum_spf_eco``. Its outline, pins, pin order and ports are those of
+the released levels, so a chip floorplan and its routing to the block stay
+as they are. What differs at the ports is the register map: ID reads
+0x5350_0220, and word 0x09 holds STALL_CYCLES (Amrum-SPF interface document,
+section Register port). A driver can tell the versions apart by the version
+field of ID. Version 2 is not yet routed or signed off, so its views are not
+delivered, and ``make handoff-v2`` will write them into
+``build/amrum_spf_v2/handoff/`` under the same file names once it is.
+
 
 Views
 -----
