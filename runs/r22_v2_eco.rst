@@ -126,3 +126,19 @@ Not run
 Detailed route, fill, extraction and GDS of version 2, its whole sign-off
 run, its project checks on a final database, its hand-off views, a layout
 picture with the ECO's cells marked, and release 1.1.
+
+Known miss
+----------
+
+``make v2-reset-sim`` fails on the correct patched RTL with ``ID read
+0x53500220, expected 0x53500120``: the reset testbench
+(``tests/reset_x_tb.sv``) expects version 1's ID, and ``scripts/reset_sim``
+takes no other testbench. It needs a version-2 patch of that testbench and a
+way for the script to take the patched copy. The check's bad input (ENABLE
+without its reset) failed with 191 errors, as it should, but a pass on the
+good input has not been seen.
+
+The kit-update ECO's full log of release 1.0
+(``build/amrum_spf_eco/logs/eco_kit.log``) was overwritten by the
+interrupted recipe that deleted the level's ``final.odb``; the release's
+filtered progress lines remain.
