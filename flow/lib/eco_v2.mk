@@ -12,7 +12,8 @@ v2-sources: $(V2_DESIGN)
 v2-synth: $(V2_BUILD_DIR)/1_synth.v
 
 # Stage inputs, judged by content
-V2_SOURCES_INPUTS := $(V2_PATCHES) eco/v2_design.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py))
+V2_SOURCES_INPUTS := $(V2_PATCHES) eco/v2_design.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py)) \
+                     tests/reset_x_tb.sv scripts/reset_sim
 
 $(V2_STAMPS)/sources.hash: FORCE
 	@mkdir -p $(@D)
@@ -20,11 +21,14 @@ $(V2_STAMPS)/sources.hash: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Patch a copy of the released sources and generate the version-2 cases into it
-# The released files stay as they are, so make still rebuilds the released levels exactly.
+# The released files stay as they are, so make still rebuilds the released levels exactly. The
+# copy also holds the reset testbench and its script, which runs from the copy as its own tree.
 $(V2_DESIGN): $(V2_STAMPS)/sources.hash
 	rm -rf $(V2_SOURCE_DIR)
-	mkdir -p $(V2_SOURCE_DIR)/tests
+	mkdir -p $(V2_SOURCE_DIR)/tests $(V2_SOURCE_DIR)/scripts
 	cp -r rtl tb model $(V2_SOURCE_DIR)
+	cp tests/reset_x_tb.sv $(V2_SOURCE_DIR)/tests
+	cp scripts/reset_sim $(V2_SOURCE_DIR)/scripts
 	for patch in $(V2_PATCHES); do \
 	    echo "v2-sources: applying $$patch"; \
 	    patch -p1 -s --no-backup-if-mismatch -d $(V2_SOURCE_DIR) < $$patch || exit 1; \

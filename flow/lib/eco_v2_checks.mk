@@ -80,12 +80,15 @@ v2-cell-report: $(V2_CHECK_DATABASE)
 	    | tee $(V2_CHECK_DIR)/reports/cell_report.rpt | grep '^cell_report'
 
 # Reset the patched RTL from unknown flops and check the control outputs
-# reset_sim takes the released file of any name missing from the folder, so every RTL file must
-# be replaced.
+# The released script runs from the patched copy of the sources, as its own tree, so that it
+# compiles the patched reset testbench, which expects version 2's ID and a STALL_CYCLES of 0.
+# It takes the file of any name missing from the RTL folder from that tree's design description,
+# whose paths do not resolve there, so every RTL file must be replaced.
 v2-reset-sim: $(V2_DESIGN)
 	@mkdir -p $(V2_CHECK_DIR)/logs
 	@test -d $(V2_CHECK_RTL_DIR) || { echo "v2-reset-sim: FAIL no RTL folder $(V2_CHECK_RTL_DIR)"; exit 1; }
-	scripts/reset_sim --rtl-dir $(V2_CHECK_RTL_DIR) --work $(V2_CHECK_DIR)/reset_sim 2>&1 | tee $(V2_CHECK_DIR)/logs/reset_sim.log
+	$(V2_SOURCE_DIR)/scripts/reset_sim --rtl-dir $(abspath $(V2_CHECK_RTL_DIR)) --work $(abspath $(V2_CHECK_DIR))/reset_sim 2>&1 \
+	    | tee $(V2_CHECK_DIR)/logs/reset_sim.log
 	@replaced=$$(grep -c '^reset_sim: .* using ' $(V2_CHECK_DIR)/logs/reset_sim.log); \
 	echo "v2-reset-sim: $$replaced of $(words $(RTL_FILES)) RTL files taken from $(V2_CHECK_RTL_DIR)"; \
 	if [ "$$replaced" -ne $(words $(RTL_FILES)) ]; then echo "v2-reset-sim: FAIL"; exit 1; fi; \
