@@ -306,9 +306,10 @@ reviewed before its scripts were written (R26 to R30).
      - high
      - Slew, hold and setup are repaired on the incremental global route
        first. One detailed route then takes the changed nets alone, in a
-       scratch session from the DEF in which every other net is special
-       wiring, and the new wiring is joined back. Pin access of the new
-       cells and their neighbours is checked before the route.
+       scratch session from the DEF in which every other net's wires are
+       obstructions, and the new wiring is joined back. The placement keeps
+       new cells clear of held wires, and pin access of the new cells and
+       their neighbours is checked before the route.
      - The ECO's count of rerouted nets (``make v2-eco-counts``), and the
        routing and drc checks of ``amrum_spf_v2``.
    * - R29

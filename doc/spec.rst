@@ -993,17 +993,30 @@ query and saves a database:
    change the frozen tree's sinks.
 #. Place the new cells with every released cell locked, and check clock
    insertion, skew and clock-pin slew on the kit update's RC before any
-   route.
+   route. A new cell whose pins or obstructions come closer to a held wire
+   than the layer's spacing (end-to-end spacing along the wire, plain
+   spacing across it) is legalized again with placement blockages over the
+   wires that it meets, round by round, until none meets one; the blockages
+   are then removed. Held wires and the new cells' shapes are both fixed for
+   the route, so the router could not mend a fault between them.
 #. Repair slew, hold and setup on the incremental global route in the order
    of the kit-update ECO, renaming every cell and net that the repair adds
-   with the ``eco_v2_`` prefix.
+   with the ``eco_v2_`` prefix, and keep the new and moved cells clear of
+   held wires in the same way. The repair runs in a session of its own from
+   the placed database, since in the session that placed the cells it
+   stopped with EST-0104.
 
 ``flow/lib/eco_v2_route.tcl`` then routes only the nets of new or changed
 cells. The router otherwise also moves neighbours and clock trunks, and it
-stopped with DRT-1231 on untouched pins in an earlier ECO trial. It checks
-the pin access of the new cells and of the cells in their rows and the rows
-beside them, and routes in a scratch session read from the DEF, in which
-every other net is special wiring. The routed nets' wiring is joined back
+stopped with DRT-1231 on untouched pins in an earlier ECO trial. The route
+runs in scratch sessions read from the DEF, cut to the region of the changed
+nets' guides, in which every other net's wires are obstructions of the same
+layers and boxes and its cell pins are disconnected. Held as special wiring
+instead, the routed wires kept the plain spacing to them but not the corner
+spacing (M2.S.6 and M3.S.6 in a trial). A first session checks that no held
+wire comes too close to a new cell and that every signal pin of the new
+cells, of the cells on the changed nets and of the cells beside the new ones
+has an access point; a second routes. The routed nets' wiring is joined back
 into the patched design, and the held nets' wiring is compared with the
 start's. The stage then fills the rows, writes the final database, netlist,
 DEF and GDS, and extracts with the kit update's rules.

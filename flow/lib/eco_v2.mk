@@ -64,7 +64,7 @@ v2-repair: $(V2_REPAIR_FILES)
 
 # Stage inputs, judged by content
 V2_REPAIR_INPUTS := $(V2_START_FILES) $(V2_BUILD_DIR)/1_synth.v $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) \
-                    flow/lib/eco_v2.tcl flow/lib/eco_v2_procs.tcl flow/lib/scan_procs.tcl flow/lib/eco_swap.tcl scripts/clock_report.tcl
+                    flow/lib/eco_v2.tcl flow/lib/eco_v2_procs.tcl flow/lib/eco_v2_shapes.tcl flow/lib/scan_procs.tcl flow/lib/eco_swap.tcl scripts/clock_report.tcl
 
 $(V2_STAMPS)/repair.hash: FORCE $(V2_START_FILES) $(V2_BUILD_DIR)/1_synth.v
 	@mkdir -p $(@D)
@@ -74,16 +74,19 @@ $(V2_STAMPS)/repair.hash: FORCE $(V2_START_FILES) $(V2_BUILD_DIR)/1_synth.v
 # Copy the new and changed registers' cones, stitch, clock, place and repair
 # Each step writes its own database (eco_1_cones to eco_5_repair) beside the results. The script
 # run by hand with ECO_V2_FROM_STEP=N in its environment starts again from the database before
-# step N.
+# step N, and with ECO_V2_TO_STEP=7 it ends after the clock check. The repair (step 8) runs in a
+# session of its own, since it stops with EST-0104 in the session that placed and checked the clock.
+V2_REPAIR_ENV = BUILD_DIR=$(V2_BUILD_DIR) START_DATABASE=$(V2_START_DIR)/final.odb START_SPEF=$(V2_START_DIR)/final.spef \
+                KIT_UPDATE_DIR=$(V2_START_DIR)/kit_update REFERENCE_NETLIST=$(V2_BUILD_DIR)/1_synth.v
+
 $(V2_REPAIR_FILES) &: $(V2_STAMPS)/repair.hash
 	@mkdir -p $(V2_BUILD_DIR)/logs
-	BUILD_DIR=$(V2_BUILD_DIR) START_DATABASE=$(V2_START_DIR)/final.odb START_SPEF=$(V2_START_DIR)/final.spef \
-	    KIT_UPDATE_DIR=$(V2_START_DIR)/kit_update REFERENCE_NETLIST=$(V2_BUILD_DIR)/1_synth.v \
-	    $(OPENROAD) flow/lib/eco_v2.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2.log | $(PROGRESS)
+	$(V2_REPAIR_ENV) ECO_V2_TO_STEP=7 $(OPENROAD) flow/lib/eco_v2.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2.log | $(PROGRESS)
+	$(V2_REPAIR_ENV) ECO_V2_FROM_STEP=8 $(OPENROAD) flow/lib/eco_v2.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2_repair.log | $(PROGRESS)
 
 # Route the changed nets alone with every other net held, then fill and write the level's views
-# The route list and the repaired database come from the stage above; the route itself runs in a
-# scratch session of its own from the database's DEF.
+# The repaired database and its route list come from the stage above. The pin-access check and
+# the route each run in a scratch session of their own, started from the database's DEF.
 .PHONY: v2-route
 V2_ROUTE_FILES := $(addprefix $(V2_BUILD_DIR)/final.,odb def v spef gds)
 
@@ -92,7 +95,7 @@ v2-route: $(V2_ROUTE_FILES)
 # Stage inputs, judged by content
 V2_ROUTE_INPUTS := $(V2_BUILD_DIR)/eco_5_repair.odb $(V2_BUILD_DIR)/reports/eco_v2_route_nets.txt \
                    $(V2_START_DIR)/kit_update/setRC.tcl $(V2_START_DIR)/kit_update/rcx_patterns.rules \
-                   $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco_v2_route.tcl flow/lib/eco_v2_route_scratch.tcl \
+                   $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco_v2_route.tcl flow/lib/eco_v2_route_scratch.tcl flow/lib/eco_v2_shapes.tcl \
                    flow/lib/eco_v2_nets.py flow/lib/kit_update_extract.tcl flow/lib/stream_gds.py
 
 $(V2_STAMPS)/route.hash: FORCE $(V2_REPAIR_FILES)
@@ -104,3 +107,9 @@ $(V2_ROUTE_FILES) &: $(V2_STAMPS)/route.hash
 	@mkdir -p $(V2_BUILD_DIR)/logs
 	BUILD_DIR=$(V2_BUILD_DIR) KIT_UPDATE_DIR=$(V2_START_DIR)/kit_update \
 	    $(OPENROAD) flow/lib/eco_v2_route.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2_route.log | $(PROGRESS)
+
+# Draw the version-2 layout with the ECO's cells marked
+.PHONY: v2-picture
+v2-picture: $(V2_BUILD_DIR)/final.gds
+	@mkdir -p $(V2_BUILD_DIR)/logs
+	BUILD_DIR=$(V2_BUILD_DIR) $(OPENROAD) flow/lib/eco_v2_picture.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2_picture.log | $(PROGRESS)

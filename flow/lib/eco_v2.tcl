@@ -11,6 +11,7 @@ source flow/lib/load.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/lib/scan_procs.tcl
+source flow/lib/eco_v2_shapes.tcl
 source flow/lib/eco_v2_procs.tcl
 set ::clock_tree_built 1
 foreach sdc $sdc_func { read_constraints $sdc }
@@ -481,58 +482,6 @@ if {$from_step <= 5} {
     dict set step_times 5 [elapsed $step_start]
 }
 
-# Step 6: place the new cells with every released cell locked
-# The gates go to the centroid of their neighbours once more, the flops stay at their homes and
-# each leaf buffer and its delay cells stand at the centre of its flops. Legalization moves only
-# these cells.
-set step_start [clock milliseconds]
-if {$from_step <= 6} {
-    set new_cells [new_cells]
-    set fixed [dict create]
-    foreach inst $new_flop_insts { dict set fixed [$inst getName] [inst_xy $inst] }
-    set estimate [centroid_locations $new_cells $fixed]
-    foreach inst $new_cells {
-        if {![string match eco_v2_clkbuf_* [$inst getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { lappend sinks [dict get $estimate [[$iterm getInst] getName]] }
-        }
-        dict set estimate [$inst getName] [centroid $sinks]
-        set upstream [[$inst findITerm A] getNet]
-        while {[set driver [$upstream getFirstOutput]] ne "NULL" && [string match eco_v2_clkdelay_* [[$driver getInst] getName]]} {
-            dict set estimate [[$driver getInst] getName] [centroid $sinks]
-            set upstream [[[$driver getInst] findITerm A] getNet]
-        }
-    }
-    move_to $estimate
-
-    set_placement_padding -global -left $place_pad_left -right $place_pad_right
-    set removed_fill [legalize_new_cells $new_cells]
-    set handle [open $report_dir/eco_v2_fill_removed.txt w]
-    foreach entry $removed_fill { puts $handle [join $entry] }
-    close $handle
-    set farthest 0
-    foreach inst $new_cells {
-        if {![dict exists $estimate [$inst getName]]} continue
-        set moved [distance [inst_xy $inst] [dict get $estimate [$inst getName]]]
-        if {$moved > $farthest} { set farthest $moved; set farthest_cell [$inst getName] }
-    }
-    puts [format "eco_v2: %d new cells legalized, the farthest %s by %.1f um; %d fill cells removed, listed in %s" \
-        [llength $new_cells] $farthest_cell [ord::dbu_to_microns $farthest] [llength $removed_fill] $report_dir/eco_v2_fill_removed.txt]
-
-    # Check the new leaves as legalized
-    foreach inst $new_cells {
-        if {![string match eco_v2_clkbuf_* [$inst getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        puts [format "eco_v2: %s drives %d flops, %.1f um wide" [$inst getName] [load_count $net] [leaf_diameter $net]]
-    }
-    check_placement -verbose
-    write_db $build_dir/eco_4_place.odb
-    puts "eco_v2 step 6: placed ([elapsed $step_start])"
-    dict set step_times 6 [elapsed $step_start]
-}
-
 # Find the nets that the ECO changed and the released cells whose connections it changed
 # A changed net is new or has other pins than in the start database. The old wires of these nets
 # end on pins that moved or no longer exist, so they are routed again with every net of a new,
@@ -587,6 +536,65 @@ proc changed_nets {} {
     return [list $nets $cells $grown]
 }
 
+# Step 6: place the new cells with every released cell locked
+# The gates go to the centroid of their neighbours once more, the flops stay at their homes and
+# each leaf buffer and its delay cells stand at the centre of its flops. Legalization moves only
+# these cells.
+set step_start [clock milliseconds]
+if {$from_step <= 6} {
+    set new_cells [new_cells]
+    set fixed [dict create]
+    foreach inst $new_flop_insts { dict set fixed [$inst getName] [inst_xy $inst] }
+    set estimate [centroid_locations $new_cells $fixed]
+    foreach inst $new_cells {
+        if {![string match eco_v2_clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend sinks [dict get $estimate [[$iterm getInst] getName]] }
+        }
+        dict set estimate [$inst getName] [centroid $sinks]
+        set upstream [[$inst findITerm A] getNet]
+        while {[set driver [$upstream getFirstOutput]] ne "NULL" && [string match eco_v2_clkdelay_* [[$driver getInst] getName]]} {
+            dict set estimate [[$driver getInst] getName] [centroid $sinks]
+            set upstream [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    move_to $estimate
+
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    set removed_fill [legalize_new_cells $new_cells]
+
+    # Keep the new cells clear of the wires that stay
+    # The nets that the ECO changed are routed again; every other net keeps its wires.
+    lassign [changed_nets] touched
+    lassign [place_clear_of_wires $new_cells [held_wire_nets $touched]] more_fill cleared
+    lappend removed_fill {*}$more_fill
+    puts "eco_v2: $cleared new cells moved clear of held wires"
+    set handle [open $report_dir/eco_v2_fill_removed.txt w]
+    foreach entry $removed_fill { puts $handle [join $entry] }
+    close $handle
+    set farthest 0
+    foreach inst $new_cells {
+        if {![dict exists $estimate [$inst getName]]} continue
+        set moved [distance [inst_xy $inst] [dict get $estimate [$inst getName]]]
+        if {$moved > $farthest} { set farthest $moved; set farthest_cell [$inst getName] }
+    }
+    puts [format "eco_v2: %d new cells legalized, the farthest %s by %.1f um; %d fill cells removed, listed in %s" \
+        [llength $new_cells] $farthest_cell [ord::dbu_to_microns $farthest] [llength $removed_fill] $report_dir/eco_v2_fill_removed.txt]
+
+    # Check the new leaves as legalized
+    foreach inst $new_cells {
+        if {![string match eco_v2_clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        puts [format "eco_v2: %s drives %d flops, %.1f um wide" [$inst getName] [load_count $net] [leaf_diameter $net]]
+    }
+    check_placement -verbose
+    write_db $build_dir/eco_4_place.odb
+    puts "eco_v2 step 6: placed ([elapsed $step_start])"
+    dict set step_times 6 [elapsed $step_start]
+}
+
 # Step 7: check the clock before any route
 # scripts/clock_report.tcl reads a SPEF if given one, and otherwise extracts any database that
 # holds wires, so on the placed ECO database it would read the new leaves, which have no wires
@@ -636,6 +644,15 @@ if {$from_step <= 7} {
     }
     puts "eco_v2 step 7: clock [expr {$clock_missed ? "MISSED" : "met"}] at SS, TT and FF ([elapsed $step_start])"
     dict set step_times 7 [elapsed $step_start]
+}
+
+# End here when asked to, so that step 8 starts in a session of its own
+# In the session that ran steps 1 to 7, repair_design stopped with EST-0104 (inconsistent
+# parasitics state); from the placed database in a new session it runs (run r22). make runs the
+# script twice so.
+if {[info exists ::env(ECO_V2_TO_STEP)] && $::env(ECO_V2_TO_STEP) < 8} {
+    puts "eco_v2: ended after step 7 as asked; step 8 starts from $build_dir/eco_4_place.odb"
+    exit
 }
 
 # Return the number of pins that a design rule check reports as violated
@@ -794,6 +811,10 @@ if {$from_step <= 8} {
         }
     }
     set removed_fill [legalize_new_cells $movable]
+    lassign [changed_nets] touched
+    lassign [place_clear_of_wires $movable [held_wire_nets $touched]] more_fill cleared
+    lappend removed_fill {*}$more_fill
+    puts "eco_v2: $cleared new cells moved clear of held wires"
     set handle [open $report_dir/eco_v2_fill_removed.txt a]
     foreach entry $removed_fill { puts $handle [join $entry] }
     close $handle

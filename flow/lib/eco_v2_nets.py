@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Net wiring of the version-2 route: cut the routed nets out of a DEF, compare two DEFs' nets."""
+"""Net wiring of the version-2 route"""
 
 import argparse
 import re

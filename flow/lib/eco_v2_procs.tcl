@@ -527,6 +527,68 @@ proc legalize_in_window {cells window_um rows} {
     return [list [expr {!$failed}] $removed]
 }
 
+# Return the signal nets that keep their wires: every net with wires that is not in touched
+proc held_wire_nets {touched} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[signal_net $net] && [$net getWire] ne "NULL" && ![dict exists $touched [$net getName]]} { lappend nets $net }
+    }
+    return $nets
+}
+
+# Move the given cells until no pin or obstruction of theirs comes too close to a held wire
+# A held net keeps its wires through the route, which takes them as fixed, so a new cell's pin
+# or obstruction too close to one is a short or spacing fault that the route cannot mend (21 new
+# flops had released M2 wires across their M2 pins in run r22). Each round puts a placement
+# blockage over every wire that a cell meets and legalizes those cells again, with every other
+# cell locked; the blockages are removed at the end. held_nets are the nets that keep their
+# wires. Returns the fill cells left removed and the number of cells moved.
+proc place_clear_of_wires {cells held_nets {rounds 12}} {
+    set block [ord::get_db_block]
+    set bin [ord::microns_to_dbu 4.0]
+    set layer_names {}
+    foreach inst $cells {
+        foreach item [cell_shapes $inst] { lappend layer_names [[lindex $item 0] getName] }
+    }
+    set layer_names [lsort -unique $layer_names]
+    set index [wire_index $held_nets $layer_names $bin]
+    set blockages {}
+    set removed {}
+    set moved [dict create]
+    set start [dict create]
+    foreach inst $cells { dict set start [$inst getName] [inst_xy $inst] }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set meeting {}
+        set wires {}
+        foreach inst $cells {
+            set conflicts [cell_wire_conflicts $inst $index $bin]
+            if {![llength $conflicts]} continue
+            lappend meeting $inst
+            lappend wires {*}$conflicts
+            dict set moved [$inst getName] 1
+        }
+        if {![llength $meeting]} break
+        set wires [lsort -unique $wires]
+        puts "eco_v2: round $round, [llength $meeting] new cells meet [llength $wires] held wire boxes on [join $layer_names {, }]"
+        foreach wire $wires {
+            lassign $wire layer x1 y1 x2 y2
+            lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+        }
+        lappend removed {*}[legalize_new_cells $meeting]
+    }
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+    if {[llength $meeting]} {
+        error "place_clear_of_wires: [llength $meeting] cells still meet held wires after $rounds rounds: [lmap inst [lrange $meeting 0 9] { $inst getName }]"
+    }
+    set farthest 0
+    foreach name [dict keys $moved] {
+        set farthest [expr {max($farthest, [distance [dict get $start $name] [inst_xy [$block findInst $name]]])}]
+    }
+    puts [format "eco_v2: %d cells moved clear of held wires in %d rounds, the farthest by %.2f um" \
+        [dict size $moved] [expr {$round - 1}] [ord::dbu_to_microns $farthest]]
+    return [list $removed [dict size $moved]]
+}
+
 # Scan chains
 
 # Return the flop or port that drives a scan input, through buffers and delay cells

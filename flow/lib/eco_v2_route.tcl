@@ -61,7 +61,7 @@ if {[llength $problems]} {
 puts "eco_v2_route: [dict size $route_nets] nets to route, $held nets held"
 
 # Check the placement before the route
-check_placement -verbose -report_file_name $report_dir/eco_v2_route_placement.rpt
+check_placement -verbose -report_file_name $report_dir/eco_v2_route_placement_before.rpt
 
 # Write the start DEF, the route list and its guides for the scratch session
 write_def $route_dir/start.def
@@ -79,14 +79,23 @@ dict for {name net} $route_nets {
 }
 close $handle
 
-# Route the changed nets in a scratch session with every other net held
-set route_start [clock seconds]
-exec env ROUTE_DIR=$route_dir /usr/bin/time -f "%e %M" -o $route_dir/route_time.txt \
-    openroad -no_init -exit -threads $thread_count flow/lib/eco_v2_route_scratch.tcl \
-    |& tee $route_dir/scratch.log >@ stdout
-set handle [open $route_dir/route_time.txt]
-lassign [lindex [split [string trim [read $handle]] \n] end] route_seconds route_peak_kb
-close $handle
+# Run one step of the scratch route, which starts from the start DEF each time
+proc scratch_step {step} {
+    global route_dir thread_count
+    exec env ROUTE_DIR=$route_dir ROUTE_STEP=$step /usr/bin/time -f "%e %M" -o $route_dir/${step}_time.txt \
+        openroad -no_init -exit -threads $thread_count flow/lib/eco_v2_route_scratch.tcl \
+        |& tee $route_dir/${step}.log >@ stdout
+    set handle [open $route_dir/${step}_time.txt]
+    set figures [lindex [split [string trim [read $handle]] \n] end]
+    close $handle
+    return $figures
+}
+
+# Check the pin access of the new cells and their neighbours before any route
+scratch_step access
+
+# Route the changed nets with every other net held
+lassign [scratch_step route] route_seconds route_peak_kb
 set handle [open $route_dir/route_result.txt]
 set route_result [dict create {*}[read $handle]]
 close $handle
@@ -111,12 +120,9 @@ proc rule_of {rule} {
     global block tech
     set layer [$tech findLayer [[$rule getLayer] getName]]
     set ndr [$rule getNonDefaultRule]
-    if {$ndr eq "NULL"} {
-        return [$layer getTechLayerRule]
-    }
-    set target [$block findNonDefaultRule [$ndr getName]]
+    set target [expr {$ndr eq "NULL" ? "NULL" : [$block findNonDefaultRule [$ndr getName]]}]
     if {$target eq "NULL"} {
-        error "eco_v2_route: no non-default rule [$ndr getName] in the database"
+        error "eco_v2_route: a routed wire names a layer rule that the database lacks"
     }
     return [$target getLayerRule $layer]
 }

@@ -3,14 +3,14 @@
 source flow/amrum_spf/setup.tcl
 set_thread_count $thread_count
 set route_dir $::env(ROUTE_DIR)
+source flow/lib/eco_v2_shapes.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 
-# Read the start from its DEF
-# A session that opens the routed .odb and makes its nets special crashes, so this one starts
-# from the DEF that the stage wrote.
+# Read the start from the DEF that the stage wrote
+# A session from the routed .odb is known to crash once its nets are reworked for the hold.
 read_def $route_dir/start.def
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -108,9 +108,8 @@ puts "eco_v2_scratch: [dict size $new_cells] new cells, [dict size $on_route] ce
 
 # Mark the route region: every guide of a changed net, widened by the margin, on a grid of bins
 # The router works inside a net's guides and a worker's box around them, a few microns. Away from
-# the region the scratch design keeps nothing, so that the router's sweep of the die and its pin
-# access stay small: with the whole die, pin access alone took 15 minutes and the first iteration
-# grew past 24 GB for 12 nets.
+# the region the scratch design keeps nothing, because the router's pin access of the whole die
+# took 15 minutes.
 set region_margin [expr {round(10.0 * $dbu)}]
 set bin [expr {round(4.0 * $dbu)}]
 array set region {}
@@ -187,8 +186,6 @@ proc region_pieces {x1 y1 x2 y2} {
     return $boxes
 }
 
-set crop [expr {[info exists ::env(ROUTE_CROP)] ? $::env(ROUTE_CROP) : 1}]
-if {$crop} {
 # Keep the cells that touch the region
 set kept_cells 0
 foreach inst [$block getInsts] {
@@ -237,6 +234,8 @@ foreach net [$block getNets] {
     }
 }
 puts "eco_v2_scratch: $kept_cells cells and $kept_grid grid shapes kept in the route region"
+
+# Index the cells left by row
 set by_row [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -244,16 +243,9 @@ foreach inst [$block getInsts] {
     dict lappend by_row [expr {[[$inst getBBox] yMin] / $row_height}] $inst
 }
 
-}
-
-# Compute the pin access of the cells left
-set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
-pin_access
-
-# Describe why a pin may lack access: its cell's neighbours in the row and any overlap
-proc access_reason {iterm} {
+# Describe a cell's place: its neighbours in the row and any overlap
+proc cell_place {inst} {
     global by_row row_height dbu
-    set inst [$iterm getInst]
     set box [$inst getBBox]
     set row [expr {[$box yMin] / $row_height}]
     set left ""
@@ -291,153 +283,118 @@ proc access_reason {iterm} {
     return $reason
 }
 
-# Check that every signal pin of these cells has an access point
-set checked 0
-set missing {}
-set report [open $route_dir/pin_access.rpt w]
-foreach group {new_cells on_route beside} {
-    set group_pins 0
-    dict for {name inst} [set $group] {
-        foreach iterm [$inst getITerms] {
-            if {![signal_pin $iterm]} continue
-            incr group_pins
-            set points [llength [$iterm getPrefAccessPoints]]
-            puts $report "$group [$iterm getName] [[$iterm getNet] getName] $points"
-            if {!$points} {
-                lappend missing "[$iterm getName] has no access point: [access_reason $iterm]"
-            }
-        }
-    }
-    puts "eco_v2_scratch: pin access of $group_pins pins ($group)"
-    incr checked $group_pins
-}
-close $report
-foreach line $missing {
-    puts "eco_v2_scratch: $line"
-}
-if {[llength $missing]} {
-    error "eco_v2_scratch: [llength $missing] of $checked pins have no access point, listed in $route_dir/pin_access.rpt"
-}
-puts "eco_v2_scratch: every one of $checked pins has an access point"
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
 
-# Return a wire's shapes, one item each: segments and vias, then the router's patches
-# The path iterator leaves out the patches (RECT in the DEF), so they are decoded from the wire,
-# each relative to the point before it. The decoder cannot return a patch's offsets to Tcl, so
-# they are read from the wire's data at the patch's index.
-proc wire_shapes {wire} {
-    set shapes {}
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lappend shapes [list via $via {*}[$shape getViaXY] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            } else {
-                lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
+# Check that no held wire comes too close to a new cell's pins or obstructions
+# Both are fixed for the route, which therefore never mends a short or spacing fault between
+# them; the ECO's placement keeps the new cells clear of held wires, and this checks it again.
+if {$::env(ROUTE_STEP) eq "access"} {
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $route_nets [$net getName]] && [$net getWire] ne "NULL"} { lappend held_nets $net }
+    }
+    set index [wire_index $held_nets {M1 V1 M2 V2 M3} $bin]
+    set crossings {}
+    dict for {name inst} $new_cells {
+        foreach wire [cell_wire_conflicts $inst $index $bin] {
+            lassign $wire layer x1 y1 x2 y2 net
+            lappend crossings [format "%s on %s at %.3f %.3f um is too close to %s" $net $layer \
+                [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [cell_place $inst]]
         }
     }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer NULL
-    set x 0
-    set y 0
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
-            || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE
-            || $opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
-            set layer [$decoder getLayer]
-        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-            lassign [$decoder getPoint] x y
-        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            set index [$decoder getJunctionId]
-            lassign [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }] x1 y1 x2 y2
-            lappend shapes [list box $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-        }
+    foreach line $crossings {
+        puts "eco_v2_scratch: held net $line"
     }
-    return $shapes
+    if {[llength $crossings]} {
+        error "eco_v2_scratch: [llength $crossings] held wire boxes come too close to new cells' pins or obstructions"
+    }
+    puts "eco_v2_scratch: no held wire comes too close to the pins or obstructions of the [dict size $new_cells] new cells"
 }
 
-# Return a special net's shapes in the same form
-proc special_shapes {net} {
-    set shapes {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getBlockVia]
-                }
-                lappend shapes [list via $via {*}[$box getViaXY] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            } else {
-                lappend shapes [list box [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return $shapes
-}
-
-# Hold every other net as special wiring without pins
+# Hold every other net as obstructions
 # Wire type FIXED and dont_touch do not stop the router from moving a net, so each held net's
-# shapes in the region become special wires, which it only avoids. The router still routes a
-# special signal net that has pins (every held net gained a wire, and cut-off nets gave 143,591
-# markers for 2 routed nets), so held nets also lose their cell pins here, which the router then
-# avoids as blockages. The shapes are read back and compared.
+# shapes in the region become obstructions of the same layers and boxes, which the router only
+# avoids. Held as special wiring instead, the routed wires kept the LEF spacing to them but not the
+# corner spacing, and sign-off's drc found M2.S.6 and M3.S.6 beside them. The held nets also leave
+# their cell pins, because a net cut at the region's edge would otherwise have open pins for the
+# router to join; the router sees those pins as blockages. The obstructions are read back and
+# compared with the shapes.
 set held 0
-set held_shapes 0
-set mismatched {}
+set expected {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $route_nets [$net getName]]} continue
     set wire [$net getWire]
-    set shapes {}
     if {$wire ne "NULL"} {
+        set inside 0
         foreach shape [wire_shapes $wire] {
-            if {!$crop || [in_region {*}[lrange $shape end-3 end]]} {
-                lappend shapes $shape
+            if {![in_region {*}[lrange $shape end-3 end]]} continue
+            foreach box [shape_boxes $shape] {
+                odb::dbObstruction_create $block {*}$box
+                lappend expected [list [[lindex $box 0] getName] {*}[lrange $box 1 end]]
             }
+            set inside 1
         }
         odb::dbWire_destroy $wire
+        incr held $inside
     }
     foreach iterm [$net getITerms] {
         $iterm disconnect
     }
-    $net setSpecial
-    if {![llength $shapes]} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-        if {[lindex $shape 0] eq "via"} {
-            odb::dbSBox_create $swire [lindex $shape 1] [lindex $shape 2] [lindex $shape 3] NONE
-        } else {
-            odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+}
+set found {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[lsort $found] ne [lsort $expected]} {
+    error "eco_v2_scratch: the obstructions read back differ from the [llength $expected] held shapes"
+}
+puts "eco_v2_scratch: $held held nets with wires in the region, [llength $expected] shapes held as obstructions, read back equal"
+
+# Check the pin access of the cells left, with the held nets as they are for the route
+# The access check and the route run in sessions of their own, each from the start DEF. This one
+# reports every signal pin of the new cells, of the cells on the changed nets and of the cells
+# beside the new ones, then ends.
+if {$::env(ROUTE_STEP) eq "access"} {
+    pin_access
+    set checked 0
+    set missing {}
+    set report [open $route_dir/pin_access.rpt w]
+    foreach group {new_cells on_route beside} {
+        set group_pins 0
+        dict for {name inst} [set $group] {
+            foreach iterm [$inst getITerms] {
+                if {![signal_pin $iterm]} continue
+                incr group_pins
+                set points [llength [$iterm getPrefAccessPoints]]
+                puts $report "$group [$iterm getName] [[$iterm getNet] getName] $points"
+                if {!$points} {
+                    lappend missing "[$iterm getName] has no access point: [cell_place [$iterm getInst]]"
+                }
+            }
         }
+        puts "eco_v2_scratch: pin access of $group_pins pins ($group)"
+        incr checked $group_pins
     }
-    if {[lsort [special_shapes $net]] ne [lsort $shapes]} {
-        lappend mismatched [$net getName]
+    close $report
+    foreach line $missing {
+        puts "eco_v2_scratch: $line"
     }
-    incr held
-    incr held_shapes [llength $shapes]
+    if {[llength $missing]} {
+        error "eco_v2_scratch: [llength $missing] of $checked pins have no access point, listed in $route_dir/pin_access.rpt"
+    }
+    puts "eco_v2_scratch: every one of $checked pins has an access point"
+    exit
 }
-if {[llength $mismatched]} {
-    error "eco_v2_scratch: [llength $mismatched] held nets lost shapes as special wiring: [lrange $mismatched 0 9]"
-}
-puts "eco_v2_scratch: $held held nets in the region as special wiring, $held_shapes shapes, each read back equal"
 
 # Route the changed nets alone
-# Pin access is not computed again, since the access points checked above are kept.
 set start [clock seconds]
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $route_dir/route_drc.rpt -droute_end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}] -verbose 1 -no_pin_access} message]
+set failed [catch {detailed_route -output_drc $route_dir/route_drc.rpt -droute_end_iter 64 -verbose 1} message]
 set output [utl::teeStringEnd]
 foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
     set iterm [$block findITerm $pin]
-    set reason [expr {$iterm eq "NULL" ? "" : ": [access_reason $iterm]"}]
+    set reason [expr {$iterm eq "NULL" ? "" : ": [cell_place [$iterm getInst]]"}]
     puts "eco_v2_scratch: the router found no access point for $pin$reason"
 }
 if {$failed} {
@@ -460,7 +417,7 @@ dict for {name net} $route_nets {
         continue
     }
     foreach shape [wire_shapes $wire] {
-        if {$crop && ![in_region {*}[lrange $shape end-3 end] [expr {round(5.0 * $dbu)}]]} {
+        if {![in_region {*}[lrange $shape end-3 end] [expr {round(5.0 * $dbu)}]]} {
             lappend outside $name
             break
         }
@@ -468,7 +425,7 @@ dict for {name net} $route_nets {
 }
 set gained 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && ![dict exists $route_nets [$net getName]] && [$net getWire] ne "NULL"} {
         incr gained
     }
 }

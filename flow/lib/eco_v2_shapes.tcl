@@ -1,0 +1,156 @@
+# Shapes of wires and cells in database units, shared by the version-2 ECO and its route
+# A shape item is {box LAYER x1 y1 x2 y2} or {via VIA x y x1 y1 x2 y2}; a layer box is
+# {LAYER x1 y1 x2 y2}.
+
+# Return a wire's shapes, one item each: segments and vias, then the router's patches
+# The path iterator leaves out the patches (RECT in the DEF), so they are decoded from the wire,
+# each relative to the point before it. The decoder cannot return a patch's offsets to Tcl, so
+# they are read from the wire's data at the patch's index.
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list via $via {*}[$shape getViaXY] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            } else {
+                lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set x 0
+    set y 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+            || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE
+            || $opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+            set layer [$decoder getLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            set index [$decoder getJunctionId]
+            lassign [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }] x1 y1 x2 y2
+            lappend shapes [list box $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+    }
+    return $shapes
+}
+
+# Return a cell's pin and obstruction boxes on the routing and cut layers, in die coordinates
+proc cell_shapes {inst} {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            lappend boxes {*}[$mpin getGeometry]
+        }
+    }
+    set shapes {}
+    foreach box $boxes {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+        }
+        if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+        }
+        lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+    return $shapes
+}
+
+# Return the layer boxes of one wire shape
+proc shape_boxes {shape} {
+    if {[lindex $shape 0] eq "box"} {
+        return [list [lrange $shape 1 5]]
+    }
+    lassign [lrange $shape 1 3] via x y
+    set boxes {}
+    foreach box [$via getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $boxes
+}
+
+# Return the clearance that a layer's shapes keep to other nets, along and across its direction
+# Along a wire the end-to-end spacing binds (0.031 um on M1 and M2 of the kit), across it the
+# plain spacing; a cut layer keeps its spacing both ways. Returned as x and y in database units.
+proc layer_clearance {layer} {
+    set spacing [$layer getSpacing]
+    if {[$layer getType] ne "ROUTING"} {
+        return [list $spacing $spacing]
+    }
+    set end_to_end [expr {max($spacing, round(0.031 * [[$layer getTech] getDbUnitsPerMicron]))}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        return [list $end_to_end $spacing]
+    }
+    return [list $spacing $end_to_end]
+}
+
+# Index the wire boxes of the given nets on the given layers by bin
+# Returns a dict of bin "i,j" to items {LAYER x1 y1 x2 y2 NET}, with layer and net by name.
+proc wire_index {nets layer_names bin} {
+    set index [dict create]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach shape [wire_shapes $wire] {
+            foreach box [shape_boxes $shape] {
+                lassign $box layer x1 y1 x2 y2
+                set layer_name [$layer getName]
+                if {$layer_name ni $layer_names} continue
+                for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+                    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+                        dict lappend index $i,$j [list $layer_name $x1 $y1 $x2 $y2 [$net getName]]
+                    }
+                }
+            }
+        }
+    }
+    return $index
+}
+
+# Return the indexed wires that come closer to a cell's pins or obstructions than the clearance
+# Each item is a wire's box as indexed, {LAYER x1 y1 x2 y2 NET}, once.
+proc cell_wire_conflicts {inst index bin} {
+    set conflicts {}
+    foreach item [cell_shapes $inst] {
+        lassign $item layer x1 y1 x2 y2
+        set layer_name [$layer getName]
+        lassign [layer_clearance $layer] clear_x clear_y
+        set x1 [expr {$x1 - $clear_x}]
+        set x2 [expr {$x2 + $clear_x}]
+        set y1 [expr {$y1 - $clear_y}]
+        set y2 [expr {$y2 + $clear_y}]
+        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+                if {![dict exists $index $i,$j]} continue
+                foreach wire [dict get $index $i,$j] {
+                    lassign $wire wire_layer a1 b1 a2 b2
+                    if {$wire_layer eq $layer_name && $x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+                        lappend conflicts $wire
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $conflicts]
+}
