@@ -12,6 +12,7 @@ styles = [
     ("M6", "60/0", 0x3b6fd6, 0x3b6fd6, 1),
     ("M7", "70/0", 0x8e44ad, 0x8e44ad, 1),
     ("macros", "1000/0", 0x000000, 0xf5d142, 2),
+    ("marked", "1001/0", 0xff00ff, 0xff00ff, 0),
     ("die", "235/0", 0x000000, 0x000000, 1),
 ]
 
@@ -27,6 +28,14 @@ with open(macro_boxes) as handle:
         name, *box = line.split()
         x0, y0, x1, y1 = (float(value) for value in box)
         top.shapes(outline).insert(pya.DBox(x0, y0, x1, y1))
+# Draw the marked cells, if a list is given (the ECO's own cells)
+marked = layout.layer(1001, 0)
+if "marked_boxes" in globals() and marked_boxes:
+    with open(marked_boxes) as handle:
+        for line in handle:
+            name, *box = line.split()
+            x0, y0, x1, y1 = (float(value) for value in box)
+            top.shapes(marked).insert(pya.DBox(x0, y0, x1, y1))
 view.set_config("background-color", "#ffffff")
 view.clear_layers()
 for name, source, frame, fill, dither in styles:
