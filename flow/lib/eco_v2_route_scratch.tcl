@@ -390,7 +390,8 @@ if {$::env(ROUTE_STEP) eq "access"} {
 # Route the changed nets alone
 set start [clock seconds]
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $route_dir/route_drc.rpt -droute_end_iter 64 -verbose 1} message]
+set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
+set failed [catch {detailed_route -output_drc $route_dir/route_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]
 set output [utl::teeStringEnd]
 foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
     set iterm [$block findITerm $pin]
