@@ -253,3 +253,13 @@ rows of their names.
      - \-
      - 8,682 (placed)
      - :doc:`r22_v2_eco`
+   * - r23
+     - fe0a631
+     - version 2: new cells cleared of held wires, repair in its own session, held route as obstructions (stopped at 135 markers, not converging)
+     - +5.8 (global route estimate)
+     - 0
+     - +6.9 (FF)
+     - \-
+     - 135 router markers (route stopped)
+     - \-
+     - :doc:`r23_v2_held_route`
