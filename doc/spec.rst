@@ -998,7 +998,13 @@ query and saves a database:
    spacing across it) is legalized again with placement blockages over the
    wires that it meets, round by round, until none meets one; the blockages
    are then removed. Held wires and the new cells' shapes are both fixed for
-   the route, so the router could not mend a fault between them.
+   the route, so the router could not mend a fault between them. The
+   ECO's gates (the ``eco_v2_`` prefix, without the clock leaves' cells)
+   carry three sites of placement padding on each side in every
+   legalization: the cones' centroids all lie in the register unit, and
+   packed there the gates left the route of the changed nets with M2
+   end-of-line and short markers at their pin access that it could not
+   clear among the held wires.
 #. Repair slew, hold and setup on the incremental global route in the order
    of the kit-update ECO, renaming every cell and net that the repair adds
    with the ``eco_v2_`` prefix, and keep the new and moved cells clear of

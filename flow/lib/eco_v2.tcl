@@ -563,6 +563,7 @@ if {$from_step <= 6} {
     move_to $estimate
 
     set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    pad_new_gates $new_cells
     set removed_fill [legalize_new_cells $new_cells]
 
     # Keep the new cells clear of the wires that stay
@@ -810,6 +811,7 @@ if {$from_step <= 8} {
             if {$old_cell ne $new_cell} { lappend movable $inst }
         }
     }
+    pad_new_gates $movable
     set removed_fill [legalize_new_cells $movable]
     lassign [changed_nets] touched
     lassign [place_clear_of_wires $movable [held_wire_nets $touched]] more_fill cleared

@@ -433,6 +433,27 @@ proc move_to {locations} {
     }
 }
 
+# Give the ECO's gates room of their own in every legalization
+# Centroid placement draws the copied cones to the register unit, and run r24's route of the
+# changed nets left 147 markers, 115 of them in one 10 um bin that held 170 new cells among the
+# held wires (M2 end-of-line keep-out and shorts at their pin access). The gates (the eco_v2_
+# prefix, without the clock leaves' cells and the new flops, which stay at their homes) get
+# gate_pad_sites sites of padding on each side, so that no two of them abut and they take about
+# twice their area around their targets.
+set gate_pad_sites 3
+proc pad_new_gates {cells} {
+    global gate_pad_sites
+    set names {}
+    foreach inst $cells {
+        set name [$inst getName]
+        if {[string match eco_v2_* $name] && ![string match eco_v2_clk* $name]} { lappend names $name }
+    }
+    if {[llength $names]} {
+        set_placement_padding -instances $names -left $gate_pad_sites -right $gate_pad_sites
+    }
+    puts "eco_v2: [llength $names] gates padded by $gate_pad_sites sites on each side"
+}
+
 # Legalize the given cells with every other instance locked, removing only the fill they need
 # Fill near each cell's target is taken out, the cells are legalized with everything else
 # LOCKED, and the fill that no legalized cell overlaps is put back in its place. A cell whose
