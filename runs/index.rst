@@ -263,3 +263,23 @@ rows of their names.
      - 135 router markers (route stopped)
      - \-
      - :doc:`r23_v2_held_route`
+   * - r24
+     - 5710a47
+     - rebuilt start (the detailed route differs from release 1.0's); version 2 to a 12-iteration diagnostic route of the changed nets
+     - +5.6 (global route estimate)
+     - 0
+     - +6.9 (FF)
+     - \-
+     - 147 router markers (12 iterations), 115 in one 10 um square
+     - \-
+     - :doc:`r24_v2_route_markers`
+   * - r25
+     - ff95dae
+     - version 2 with the ECO's gates padded; route of the changed nets stopped at iteration 15
+     - +5.7 (global route estimate)
+     - 0
+     - +6.9 (FF)
+     - \-
+     - 72 router markers (stopped, not converged)
+     - \-
+     - :doc:`r25_v2_padded_gates`

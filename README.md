@@ -45,14 +45,21 @@ frozen at commit ee49c7a.
 **Version 2 is not signed off, and release 1.1 has not run.** Its RTL,
 testbench, model and case changes are patches under `eco/`, and its bench
 passes on the patched copies (10 runs; mutants 29 of 30 and 18 of 20 caught,
-coverage 100% of lines and 99.5% of branches). The ECO script has carried it
+coverage 100% of lines and 99.5% of branches). The ECO script carries it
 into the kit-update level's routed database up to the repair on the
-incremental global route (run r22: 441 instances added and 87 removed of
-42,567, 1.24%; setup +6.7 ps at SS on the global route's estimate; clock
-insertion and skew as released). The detailed route of its 666 changed nets
-has not completed, so the level has no final database, no sign-off run and
-no hand-off views yet. `runs/r22_v2_eco.rst` records what ran and what did
-not.
+incremental global route (run r25: 452 instances added and 87 removed of
+42,567, 1.27%; setup +5.7 ps at SS on the global route's estimate; clock
+insertion and skew as released). The route of its 677 changed nets with
+every other net held has not converged: 147 router markers after 12
+iterations in r24, crowded where the copied gates piled up, and 72 after 15
+iterations in r25 with the gates padded, when that run was stopped. The
+level has no final database, no sign-off run, no rows in `runs/signoff.csv`
+and no hand-off views yet. The records `runs/r22_v2_eco.rst` to
+`runs/r25_v2_padded_gates.rst` give what ran and what did not. A rebuild of
+the released levels on another machine (r24) routed the first level in five
+iterations instead of seven, with the kit-update level's setup at SS of
++16.5 ps instead of +7.2 ps, so the flow does not repeat release 1.0 byte
+for byte on every machine.
 
 ## Targets and results
 
@@ -92,21 +99,21 @@ own target for the kit update, not a limit.
 | Reset simulation, four-state | no unknown control output | pass | RTL as frozen |
 
 Version 2 (`amrum_spf_v2`) has the limits of `amrum_spf_eco`. Its figures so
-far come from run r22, which stopped before the detailed route, and from its
+far come from run r25, which stopped in the detailed route, and from its
 bench checks. It has no routed figures yet.
 
-| Target | Limit or plan target | `amrum_spf_v2` (r22, before the detailed route) |
+| Target | Limit or plan target | `amrum_spf_v2` (r25, before the detailed route) |
 |---|---|---|
 | ID and STALL_CYCLES | as the interface document | bench passes on the patched RTL (10 runs) |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (the release's three survivors; 19 more mutants of the new logic, made by hand, all caught) |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches |
-| Size of the change | under 2% of 42,567 instances | 441 added, 87 removed, 0 resized (1.24%) |
+| Size of the change | under 2% of 42,567 instances | 452 added, 87 removed, 0 resized (1.27%) |
 | Banned instances | 0 | 0 |
-| Core clock, kit update's RC, before any route | insertion <= 350 ps, skew <= 80 ps, clock-pin slew <= 60 ps at TT | insertion 336.1 / 254.5 / 214.9 ps, skew 69.3 / 39.7 / 28.6 ps at SS / TT / FF, slew 47.0 ps at TT (estimates for the changed nets) |
-| Setup at SS | WNS >= 0 | +6.7 ps on the global route's estimate |
-| Hold | >= 0 | +13.5 ps at SS, +6.9 ps at FF on the same estimate |
-| Scan shift through every chain | all 8 | all 8 on the repaired netlist with the new listing |
-| Nets rerouted | only those of new or changed cells | not routed |
+| Core clock, kit update's RC, before any route | insertion <= 350 ps, skew <= 80 ps, clock-pin slew <= 60 ps at TT | insertion 335.6 / 254.3 / 214.8 ps, skew 69.2 / 39.9 / 28.9 ps at SS / TT / FF, slew 45.1 ps at TT (estimates for the changed nets) |
+| Setup at SS | WNS >= 0 | +5.7 ps on the global route's estimate |
+| Hold | >= 0 | +14.2 ps at SS, +6.9 ps at FF on the same estimate |
+| Scan shift through every chain | all 8 | all 8 on r22's repaired netlist with the new listing; not run on r25's |
+| Nets rerouted | only those of new or changed cells | not routed (route stopped at 72 markers) |
 | Whole sign-off | SIGNOFF PASS | not run |
 
 GROUPS is 32, the largest setting, which synthesizes to about 40,400 cells.
