@@ -80,10 +80,13 @@ dict for {name net} $route_nets {
 close $handle
 
 # Run one step of the scratch route, which starts from the start DEF each time
+# The scratch sessions run on twelve threads, as the released route does, since nothing runs
+# beside a route; the count is fixed, so that a run repeats.
+set scratch_threads 12
 proc scratch_step {step} {
-    global route_dir thread_count
-    exec env ROUTE_DIR=$route_dir ROUTE_STEP=$step /usr/bin/time -f "%e %M" -o $route_dir/${step}_time.txt \
-        openroad -no_init -exit -threads $thread_count flow/lib/eco_v2_route_scratch.tcl \
+    global route_dir scratch_threads
+    exec env ROUTE_DIR=$route_dir ROUTE_STEP=$step ROUTE_THREADS=$scratch_threads /usr/bin/time -f "%e %M" -o $route_dir/${step}_time.txt \
+        openroad -no_init -exit -threads $scratch_threads flow/lib/eco_v2_route_scratch.tcl \
         |& tee $route_dir/${step}.log >@ stdout
     set handle [open $route_dir/${step}_time.txt]
     set figures [lindex [split [string trim [read $handle]] \n] end]

@@ -1,7 +1,7 @@
 # Version-2 route of the changed nets
 
 source flow/amrum_spf/setup.tcl
-set_thread_count $thread_count
+set_thread_count $::env(ROUTE_THREADS)
 set route_dir $::env(ROUTE_DIR)
 source flow/lib/eco_v2_shapes.tcl
 read_lef $tech_lef
@@ -318,24 +318,28 @@ if {$::env(ROUTE_STEP) eq "access"} {
 # corner spacing, and sign-off's drc found M2.S.6 and M3.S.6 beside them. The held nets also leave
 # their cell pins, because a net cut at the region's edge would otherwise have open pins for the
 # router to join; the router sees those pins as blockages. The obstructions are read back and
-# compared with the shapes.
+# compared with the shapes. Each net's boxes are merged first (merge_boxes), so that no segment's
+# end inside its own via or next segment reads as a line end: run r24's held route left 79 M2
+# end-of-line keep-out markers, most of them against obstructions.
 set held 0
 set expected {}
+set box_count 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $route_nets [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        set inside 0
+        set boxes {}
         foreach shape [wire_shapes $wire] {
             if {![in_region {*}[lrange $shape end-3 end]]} continue
-            foreach box [shape_boxes $shape] {
-                odb::dbObstruction_create $block {*}$box
-                lappend expected [list [[lindex $box 0] getName] {*}[lrange $box 1 end]]
-            }
-            set inside 1
+            lappend boxes {*}[shape_boxes $shape]
+        }
+        incr box_count [llength $boxes]
+        foreach box [merge_boxes $boxes] {
+            odb::dbObstruction_create $block {*}$box
+            lappend expected [list [[lindex $box 0] getName] {*}[lrange $box 1 end]]
         }
         odb::dbWire_destroy $wire
-        incr held $inside
+        incr held [expr {[llength $boxes] > 0}]
     }
     foreach iterm [$net getITerms] {
         $iterm disconnect
@@ -349,7 +353,7 @@ foreach obstruction [$block getObstructions] {
 if {[lsort $found] ne [lsort $expected]} {
     error "eco_v2_scratch: the obstructions read back differ from the [llength $expected] held shapes"
 }
-puts "eco_v2_scratch: $held held nets with wires in the region, [llength $expected] shapes held as obstructions, read back equal"
+puts "eco_v2_scratch: $held held nets with wires in the region, their $box_count boxes merged into [llength $expected] obstructions, read back equal"
 
 # Check the pin access of the cells left, with the held nets as they are for the route
 # The access check and the route run in sessions of their own, each from the start DEF. This one
@@ -391,7 +395,10 @@ if {$::env(ROUTE_STEP) eq "access"} {
 set start [clock seconds]
 utl::teeStringBegin
 set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
-set failed [catch {detailed_route -output_drc $route_dir/route_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]
+# The router also writes its markers every fourth iteration, so that a route stopped before its
+# end leaves them to read.
+set failed [catch {detailed_route -output_drc $route_dir/route_drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter $end_iteration -verbose 1} message]
 set output [utl::teeStringEnd]
 foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
     set iterm [$block findITerm $pin]

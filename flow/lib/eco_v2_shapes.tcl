@@ -154,3 +154,55 @@ proc cell_wire_conflicts {inst index bin} {
     }
     return [lsort -unique $conflicts]
 }
+
+# Merge the layer boxes of one net into as few boxes as cover the same metal
+# A wire's path gives a box for each segment and each via's enclosure, and they overlap where a
+# segment meets a via or the next segment. Held as obstructions, each box is an object of its own
+# to the router, so a segment's end inside a via's enclosure or the next segment reads as a line
+# end, with an end-of-line keep-out that the real, merged metal does not have. Boxes of a routing
+# layer merge when one holds the other, or when they share their extent across and meet or overlap
+# along it (the kit's M2 and M3 take rectangles only, so a held net's metal on a track is one
+# box). Cut boxes are only freed of duplicates. Takes and returns {LAYER x1 y1 x2 y2} items.
+proc merge_boxes {boxes} {
+    set by_layer [dict create]
+    foreach box $boxes {
+        dict lappend by_layer [lindex $box 0] [lrange $box 1 4]
+    }
+    set merged {}
+    dict for {layer rects} $by_layer {
+        set rects [lsort -unique $rects]
+        if {[$layer getType] eq "ROUTING"} {
+            set changed 1
+            while {$changed} {
+                set changed 0
+                set count [llength $rects]
+                for {set i 0} {$i < $count && !$changed} {incr i} {
+                    lassign [lindex $rects $i] a1 b1 a2 b2
+                    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                        lassign [lindex $rects $j] c1 d1 c2 d2
+                        set union ""
+                        if {$c1 >= $a1 && $d1 >= $b1 && $c2 <= $a2 && $d2 <= $b2} {
+                            set union [list $a1 $b1 $a2 $b2]
+                        } elseif {$a1 >= $c1 && $b1 >= $d1 && $a2 <= $c2 && $b2 <= $d2} {
+                            set union [list $c1 $d1 $c2 $d2]
+                        } elseif {$b1 == $d1 && $b2 == $d2 && $c1 <= $a2 && $a1 <= $c2} {
+                            set union [list [expr {min($a1, $c1)}] $b1 [expr {max($a2, $c2)}] $b2]
+                        } elseif {$a1 == $c1 && $a2 == $c2 && $d1 <= $b2 && $b1 <= $d2} {
+                            set union [list $a1 [expr {min($b1, $d1)}] $a2 [expr {max($b2, $d2)}]]
+                        }
+                        if {$union ne ""} {
+                            set rects [lreplace $rects $j $j]
+                            lset rects $i $union
+                            set changed 1
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        foreach rect $rects {
+            lappend merged [list $layer {*}$rect]
+        }
+    }
+    return $merged
+}
