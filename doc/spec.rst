@@ -1000,7 +1000,7 @@ query and saves a database:
    are then removed. Held wires and the new cells' shapes are both fixed for
    the route, so the router could not mend a fault between them. The
    ECO's gates (the ``eco_v2_`` prefix, without the clock leaves' cells)
-   carry three sites of placement padding on each side in every
+   carry six sites of placement padding on each side in every
    legalization: the cones' centroids all lie in the register unit, and
    packed there the gates left the route of the changed nets with M2
    end-of-line and short markers at their pin access that it could not
@@ -1017,12 +1017,16 @@ cells. The router otherwise also moves neighbours and clock trunks, and it
 stopped with DRT-1231 on untouched pins in an earlier ECO trial. The route
 runs in scratch sessions read from the DEF, cut to the region of the changed
 nets' guides, in which every other net's wires are obstructions of the same
-layers and boxes and its cell pins are disconnected. Held as special wiring
+layers and boxes and its cell pins are disconnected. Each held net's boxes
+are first merged per layer, so that a segment's end inside its own via or
+next segment does not read to the router as a line end with a keep-out that
+the real metal does not have. Held as special wiring
 instead, the routed wires kept the plain spacing to them but not the corner
 spacing (M2.S.6 and M3.S.6 in a trial). A first session checks that no held
 wire comes too close to a new cell and that every signal pin of the new
 cells, of the cells on the changed nets and of the cells beside the new ones
-has an access point; a second routes. The routed nets' wiring is joined back
+has an access point; a second routes, on a fixed twelve threads, and writes
+its markers every fourth iteration. The routed nets' wiring is joined back
 into the patched design, and the held nets' wiring is compared with the
 start's. The stage then fills the rows, writes the final database, netlist,
 DEF and GDS, and extracts with the kit update's rules.

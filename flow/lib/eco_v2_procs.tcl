@@ -438,9 +438,9 @@ proc move_to {locations} {
 # changed nets left 147 markers, 115 of them in one 10 um bin that held 170 new cells among the
 # held wires (M2 end-of-line keep-out and shorts at their pin access). The gates (the eco_v2_
 # prefix, without the clock leaves' cells and the new flops, which stay at their homes) get
-# gate_pad_sites sites of padding on each side, so that no two of them abut and they take about
-# twice their area around their targets.
-set gate_pad_sites 3
+# gate_pad_sites sites of padding on each side, so that no two of them abut. Three sites (r25,
+# r26) halved r24's markers; six (r27) halved again the faults between the routed nets.
+set gate_pad_sites 6
 proc pad_new_gates {cells} {
     global gate_pad_sites
     set names {}
