@@ -311,7 +311,9 @@ reviewed before its scripts were written (R26 to R30).
        new cells clear of held wires, and pin access of the new cells and
        their neighbours is checked before the route.
      - The ECO's count of rerouted nets (``make v2-eco-counts``), and the
-       routing and drc checks of ``amrum_spf_v2``.
+       routing and drc checks of ``amrum_spf_v2``. Not yet covered: the
+       held route has not converged in runs r23 to r27 (best 39 router
+       markers), and ``amrum_spf_v2:routing`` stands in the pending list.
    * - R29
      - About 34 new flops have no clock leaf. Hung on the nearest leaf, they
        would give it about 52 sinks and pass the 60 ps clock-pin slew limit

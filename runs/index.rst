@@ -283,3 +283,23 @@ rows of their names.
      - 72 router markers (stopped, not converged)
      - \-
      - :doc:`r25_v2_padded_gates`
+   * - r26
+     - 286f752
+     - rebuilt start (repeats release 1.0); version 2 with held wires merged per net; route of the changed nets stopped at iteration 18, not converged
+     - +3.8 (global route estimate)
+     - 0
+     - +6.9 (FF)
+     - \-
+     - 39 router markers at iteration 16 (stopped, not converged)
+     - \-
+     - :doc:`r26_v2_merged_obstructions`
+   * - r27
+     - 16e3913
+     - version 2 with the ECO's gates padded by six sites; route stopped at iteration 12, not converged; routing listed as pending
+     - +7.2 (global route estimate)
+     - 0
+     - +6.9 (FF)
+     - \-
+     - 39 router markers at iteration 12 (stopped, not converged)
+     - \-
+     - :doc:`r27_v2_wider_padding`
