@@ -982,7 +982,12 @@ query and saves a database:
    ``eco_v2_``. Buffers of the reference are left out, and a leaf that the
    database carries on a buffer tree (the core reset, for example) is taken
    from the tree's buffer nearest to the new gate. The gates left without a
-   load are removed.
+   load are removed. Each new flop then takes the nearest free site, within
+   20 um of its home beside its unit's registers, where it meets no wire
+   that stays: the scan flop's D, SE and SI pins and part of its
+   obstruction lie on M2, and a held M2 wire across them is a fault that the
+   route cannot mend. The chains and leaves below are built around these
+   sites.
 #. Make every new flop a scan twin (``SDFHx1``) and insert each unit's new
    flops into the ``clk_core`` chain link nearest them, so that the chain
    grows by their number, and write the new chain listing.
@@ -993,16 +998,23 @@ query and saves a database:
    change the frozen tree's sinks.
 #. Place the new cells with every released cell locked, and check clock
    insertion, skew and clock-pin slew on the kit update's RC before any
-   route. A new cell whose pins or obstructions come closer to a held wire
-   than the layer's spacing (end-to-end spacing along the wire, plain
-   spacing across it) is legalized again with placement blockages over the
-   wires that it meets, round by round, until none meets one; the blockages
-   are then removed. Held wires and the new cells' shapes are both fixed for
-   the route, so the router could not mend a fault between them. The
-   ECO's gates (the ``eco_v2_`` prefix, without the clock leaves' cells)
-   carry six sites of placement padding on each side in every
-   legalization: the cones' centroids all lie in the register unit, and
-   packed there the gates left the route of the changed nets with M2
+   route. Held wires and the new cells' shapes are both fixed for the route,
+   so the router cannot mend a fault between them. A new cell fails when its
+   pins or obstructions come closer to a held wire than the layer's spacing
+   (end-to-end spacing along the wire, plain spacing across it). An ECO
+   gate (the ``eco_v2_`` prefix) also fails when one of its signal pins
+   keeps too few M2 landings: a landing is an M2 track across the M1 pin
+   with room for the kit's minimum M2 patch and the end-to-end spacing to
+   any held M2 on that track, and a pin needs two of them and at least half
+   of its own, or all when it has fewer than two. Round by round, each
+   failing cell moves to the nearest free site within 20 um where it passes
+   both, and is legalized with every other cell locked; a cell with no such
+   site is legalized again with placement blockages over the wires that it
+   meets, which are removed at the end. A leaf wider than 24 um once placed
+   stops the ECO. The ECO's gates (the ``eco_v2_`` prefix, without the
+   clock leaves' cells) carry six sites of placement padding on each side in
+   every legalization: the cones' centroids all lie in the register unit,
+   and packed there the gates left the route of the changed nets with M2
    end-of-line and short markers at their pin access that it could not
    clear among the held wires.
 #. Repair slew, hold and setup on the incremental global route in the order

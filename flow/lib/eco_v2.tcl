@@ -321,6 +321,22 @@ if {$from_step <= 3} {
     puts "eco_v2: [llength $removed] gates left without a load removed, listed in $report_dir/eco_v2_removed.txt"
     foreach entry [lrange $removed 0 9] { puts "eco_v2:   removed [join $entry]" }
 
+    # Put each new flop on the nearest free place clear of the wires that stay
+    # The scan flop's D, SE and SI pins and part of its obstruction are on M2, so a held M2 wire
+    # across it is a fault that the route cannot mend. Moved clear only at the placement, one
+    # wire at a time, the moved cells went up to 15.7 um from their places and two new leaves grew
+    # to 28.1 and 29.5 um (run r28's first attempts), past the 24 um that the leaves keep. Here,
+    # before the chains and leaves are built around them, each flop takes the nearest free site
+    # that meets no wire: every wire counts as held but those of the new cells' nets.
+    set touched [dict create]
+    foreach inst [new_cells] {
+        foreach iterm [$inst getITerms] {
+            if {[signal_net [$iterm getNet]]} { dict set touched [[$iterm getNet] getName] 1 }
+        }
+    }
+    set flop_insts [lmap name $new_names { $block findInst $name }]
+    place_flops_clear $flop_insts [held_wire_nets $touched] [new_cells]
+
     write_db $build_dir/eco_1_cones.odb
     puts "eco_v2 step 3: [llength $new_cells] new cells ([elapsed $step_start])"
     dict set step_times 3 [elapsed $step_start]
@@ -589,6 +605,9 @@ if {$from_step <= 6} {
         if {![string match eco_v2_clkbuf_* [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
         puts [format "eco_v2: %s drives %d flops, %.1f um wide" [$inst getName] [load_count $net] [leaf_diameter $net]]
+        if {[leaf_diameter $net] > $leaf_diameter} {
+            error "eco_v2: the leaf of [$inst getName] is wider than $leaf_diameter um once placed"
+        }
     }
     check_placement -verbose
     write_db $build_dir/eco_4_place.odb
@@ -780,8 +799,14 @@ if {$from_step <= 8} {
     lassign [block_names $block] before_insts before_nets
     global_route -start_incremental
 
-    for {set attempt 1} {[catch {repair_design_rules} message]} {incr attempt} {
-        if {$attempt > 5 || ![regexp {insert buffer before loads for net (\S+)} $message -> name]} {
+    # The error's text names the net only in the log (the Tcl result is the message's number,
+    # RSZ-3006, in run r28), so the output is read as well.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {repair_design_rules} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt > 5 || ![regexp {insert buffer before loads for net (\S+)} "$message\n$output" -> name]} {
             error "eco_v2: repair_design failed: $message"
         }
         set net [$block findNet $name]

@@ -441,12 +441,15 @@ proc move_to {locations} {
 # gate_pad_sites sites of padding on each side, so that no two of them abut. Three sites (r25,
 # r26) halved r24's markers; six (r27) halved again the faults between the routed nets.
 set gate_pad_sites 6
+proc padded_gate {inst} {
+    set name [$inst getName]
+    return [expr {[string match eco_v2_* $name] && ![string match eco_v2_clk* $name]}]
+}
 proc pad_new_gates {cells} {
     global gate_pad_sites
     set names {}
     foreach inst $cells {
-        set name [$inst getName]
-        if {[string match eco_v2_* $name] && ![string match eco_v2_clk* $name]} { lappend names $name }
+        if {[padded_gate $inst]} { lappend names [$inst getName] }
     }
     if {[llength $names]} {
         set_placement_padding -instances $names -left $gate_pad_sites -right $gate_pad_sites
@@ -557,13 +560,142 @@ proc held_wire_nets {touched} {
     return $nets
 }
 
-# Move the given cells until no pin or obstruction of theirs comes too close to a held wire
+# Return the spans that the placed cells take in each row, with the padding of the ECO's gates
+# A dict of "row y,bin" to {x1 x2 NAME} items in database units, in bins of 5 um along the row;
+# fill is left out, since the legalization takes it out where it needs the room.
+set span_bin 5000
+proc add_span {spans_var y x1 x2 name} {
+    global span_bin
+    upvar $spans_var spans
+    for {set i [expr {$x1 / $span_bin}]} {$i <= $x2 / $span_bin} {incr i} {
+        dict lappend spans $y,$i [list $x1 $x2 $name]
+    }
+}
+proc row_spans {{skip {}}} {
+    global gate_pad_sites
+    set block [ord::get_db_block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set skipped [dict create]
+    foreach inst $skip { dict set skipped [$inst getName] 1 }
+    set spans [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller] || [dict exists $skipped [$inst getName]]} continue
+        set box [$inst getBBox]
+        set pad [expr {[padded_gate $inst] ? $gate_pad_sites * $site_width : 0}]
+        for {set y [expr {[$box yMin] / $row_height * $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
+            add_span spans $y [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}] [$inst getName]
+        }
+    }
+    return $spans
+}
+
+# Return whether a span of a row is free of other cells and their padding
+proc span_free {spans y x1 x2 name} {
+    global span_bin
+    for {set i [expr {$x1 / $span_bin}]} {$i <= $x2 / $span_bin} {incr i} {
+        if {![dict exists $spans $y,$i]} continue
+        foreach span [dict get $spans $y,$i] {
+            lassign $span a1 a2 other
+            if {$a1 < $x2 && $a2 > $x1 && $other ne $name} { return 0 }
+        }
+    }
+    return 1
+}
+
+# Move a cell to the nearest free place where it meets no held wire and keeps its M2 landings
+# The places are the sites of every row within reach_um of the cell, nearest first (distance in x
+# plus y), each free of other cells and their padding, the cell's own padding included. The cell
+# is left at the first place that passes and spans is updated; with no such place it stays where
+# it was. Returns the distance moved in database units, or -1.
+proc move_to_clean_spot {inst index bin tracks spans_var reach_um} {
+    global gate_pad_sites
+    upvar $spans_var spans
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $reach_um]
+    set name [$inst getName]
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x0 y0
+    set orient0 [$inst getOrient]
+    set landings [string match eco_v2_* $name]
+    set candidates {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        if {abs($y - $y0) > $reach} continue
+        set site_width [[$row getSite] getWidth]
+        set low [expr {max([$box xMin], $x0 - $reach)}]
+        set first [expr {[$box xMin] + (($low - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        for {set x $first} {$x + $width <= [$box xMax] && $x <= $x0 + $reach} {incr x $site_width} {
+            lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y [$row getOrient] $site_width]
+        }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate moved x y orient site_width
+        set pad [expr {[padded_gate $inst] ? $gate_pad_sites * $site_width : 0}]
+        if {![span_free $spans $y [expr {$x - $pad}] [expr {$x + $width + $pad}] $name]} continue
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        if {[llength [cell_wire_conflicts $inst $index $bin]]} continue
+        if {$landings && [llength [landing_conflicts $inst $index $bin $tracks]]} continue
+        global span_bin
+        set old_pad [expr {[padded_gate $inst] ? $gate_pad_sites * $site_width : 0}]
+        for {set i [expr {($x0 - $old_pad) / $span_bin}]} {$i <= ($x0 + $width + $old_pad) / $span_bin} {incr i} {
+            if {[dict exists $spans $y0,$i]} {
+                dict set spans $y0,$i [lsearch -all -inline -not -index 2 -exact [dict get $spans $y0,$i] $name]
+            }
+        }
+        add_span spans $y [expr {$x - $pad}] [expr {$x + $width + $pad}] $name
+        return $moved
+    }
+    $inst setOrient $orient0
+    $inst setLocation $x0 $y0
+    return -1
+}
+
+# Put the new flops on the nearest free sites where they meet no held wire
+# The new cells (skip) are not yet legalized, so they take no room here; the flops, once placed,
+# do, so that no two take one site. A flop with no such site within 20 um stops the ECO.
+proc place_flops_clear {flops held_nets skip} {
+    set bin [ord::microns_to_dbu 4.0]
+    set layer_names {M2}
+    foreach inst $flops {
+        foreach item [cell_shapes $inst] { lappend layer_names [[lindex $item 0] getName] }
+    }
+    set layer_names [lsort -unique $layer_names]
+    set index [wire_index $held_nets $layer_names $bin]
+    set spans [row_spans $skip]
+    set farthest 0
+    foreach inst $flops {
+        set start [inst_xy $inst]
+        set moved [move_to_clean_spot $inst $index $bin {} spans 20.0]
+        if {$moved < 0} {
+            error "place_flops_clear: no free site within 20 um of [$inst getName] meets no held wire"
+        }
+        $inst setPlacementStatus PLACED
+        set farthest [expr {max($farthest, [distance $start [inst_xy $inst]])}]
+    }
+    puts [format "eco_v2: %d new flops on free sites clear of held wires on %s, the farthest %.2f um from its home" \
+        [llength $flops] [join $layer_names {, }] [ord::dbu_to_microns $farthest]]
+}
+
+# Move the given cells until no pin or obstruction of theirs comes too close to a held wire, and
+# every signal pin keeps enough M2 landings
 # A held net keeps its wires through the route, which takes them as fixed, so a new cell's pin
 # or obstruction too close to one is a short or spacing fault that the route cannot mend (21 new
-# flops had released M2 wires across their M2 pins in run r22). Each round puts a placement
-# blockage over every wire that a cell meets and legalizes those cells again, with every other
-# cell locked; the blockages are removed at the end. held_nets are the nets that keep their
-# wires. Returns the fill cells left removed and the number of cells moved.
+# flops had released M2 wires across their M2 pins in run r22). Held M2 wires that run over a
+# pin also take its landings: run r27's route left 31 of its 39 markers against held M2 at new
+# cells' pins, most of them pins with none or one free landing (landings_needed). The landings
+# are judged on the ECO's own cells (the eco_v2_ prefix) alone: the new flops stay at their
+# homes, around which their clock leaves are built, and r27's route left no marker at one. Each
+# round moves every cell that meets a held wire or lacks landings to the nearest free place
+# within 20 um that passes both (move_to_clean_spot), and legalizes those cells again, with every
+# other cell locked. A cell with no such place gets a placement blockage over the wires that it
+# meets, as every cell did before run r28, removed at the end: so moved, one cell at a time to
+# the nearest legal place beside the wires seen so far, the input stage's new stall flop
+# wandered 12 um in twelve rounds and still met held M1 (r28's first attempts), and in r27 a cell
+# moved 22.7 um. held_nets are the nets that keep their wires. Returns the fill cells left
+# removed and the number of cells moved.
 proc place_clear_of_wires {cells held_nets {rounds 12}} {
     set block [ord::get_db_block]
     set bin [ord::microns_to_dbu 4.0]
@@ -571,8 +703,9 @@ proc place_clear_of_wires {cells held_nets {rounds 12}} {
     foreach inst $cells {
         foreach item [cell_shapes $inst] { lappend layer_names [[lindex $item 0] getName] }
     }
-    set layer_names [lsort -unique $layer_names]
+    set layer_names [lsort -unique [concat $layer_names M2]]
     set index [wire_index $held_nets $layer_names $bin]
+    set tracks [track_positions M2]
     set blockages {}
     set removed {}
     set moved [dict create]
@@ -581,20 +714,45 @@ proc place_clear_of_wires {cells held_nets {rounds 12}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set meeting {}
         set wires {}
+        set short_of_landings 0
         foreach inst $cells {
             set conflicts [cell_wire_conflicts $inst $index $bin]
-            if {![llength $conflicts]} continue
+            set landing_wires [expr {[string match eco_v2_* [$inst getName]] ? [landing_conflicts $inst $index $bin $tracks] : {}}]
+            if {![llength $conflicts] && ![llength $landing_wires]} continue
             lappend meeting $inst
-            lappend wires {*}$conflicts
+            lappend wires {*}$conflicts {*}$landing_wires
+            incr short_of_landings [expr {[llength $landing_wires] > 0}]
             dict set moved [$inst getName] 1
         }
         if {![llength $meeting]} break
-        set wires [lsort -unique $wires]
-        puts "eco_v2: round $round, [llength $meeting] new cells meet [llength $wires] held wire boxes on [join $layer_names {, }]"
-        foreach wire $wires {
-            lassign $wire layer x1 y1 x2 y2
-            lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+        if {[llength $meeting] <= 3} {
+            foreach inst $meeting {
+                lassign [inst_xy $inst] x y
+                puts [format "eco_v2: round %d, %s (%s) at %.3f %.3f um" $round [$inst getName] [[$inst getMaster] getName] \
+                    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            }
         }
+        set wires [lsort -unique $wires]
+        puts "eco_v2: round $round, [llength $meeting] new cells meet [llength $wires] held wire boxes on [join $layer_names {, }],\
+            $short_of_landings of them with pins short of M2 landings"
+        set spans [row_spans]
+        set spotted 0
+        set farthest_spot 0
+        foreach inst $meeting {
+            set distance [move_to_clean_spot $inst $index $bin $tracks spans 20.0]
+            if {$distance >= 0} {
+                incr spotted
+                set farthest_spot [expr {max($farthest_spot, $distance)}]
+                continue
+            }
+            foreach wire [concat [cell_wire_conflicts $inst $index $bin] \
+                [expr {[string match eco_v2_* [$inst getName]] ? [landing_conflicts $inst $index $bin $tracks] : {}}]] {
+                lassign $wire layer x1 y1 x2 y2
+                lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+            }
+        }
+        puts [format "eco_v2: round %d, %d cells moved to the nearest clean place, the farthest by %.2f um; %d left to blockages" \
+            $round $spotted [ord::dbu_to_microns $farthest_spot] [expr {[llength $meeting] - $spotted}]]
         lappend removed {*}[legalize_new_cells $meeting]
     }
     foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
@@ -607,6 +765,16 @@ proc place_clear_of_wires {cells held_nets {rounds 12}} {
     }
     puts [format "eco_v2: %d cells moved clear of held wires in %d rounds, the farthest by %.2f um" \
         [dict size $moved] [expr {$round - 1}] [ord::dbu_to_microns $farthest]]
+    set histogram [dict create]
+    set gates 0
+    foreach inst $cells {
+        if {![string match eco_v2_* [$inst getName]]} continue
+        incr gates
+        foreach pin [pin_landings $inst $index $bin $tracks] {
+            dict incr histogram [lindex $pin 2]
+        }
+    }
+    puts "eco_v2: free M2 landings per signal pin of the $gates ECO cells, as count of pins: [lsort -integer -stride 2 $histogram]"
     return [list $removed [dict size $moved]]
 }
 

@@ -206,3 +206,106 @@ proc merge_boxes {boxes} {
     }
     return $merged
 }
+
+# Return the positions of a layer's tracks across its direction, sorted
+# A horizontal layer's tracks are its grid's y, a vertical layer's its grid's x.
+proc track_positions {layer_name} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "track_positions: no track grid on $layer_name"
+    }
+    set positions [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    return [lsort -integer -unique $positions]
+}
+
+# Return the M2 landings of each signal pin of a cell, and the held M2 boxes that take them
+# The route reaches a pin on M1 only through a V1 onto an M2 track that crosses the pin. A landing
+# there needs the M2 patch of the kit's minimum length (0.037 um) and the end-to-end spacing
+# (0.031 um) to any held M2 on the same track, since the held wires do not move. index holds the
+# held nets' M2 boxes (wire_index), tracks the M2 tracks' y (track_positions M2). Each item is
+# {PIN TOTAL FREE BLOCKERS}, BLOCKERS being the indexed boxes that take a landing.
+proc pin_landings {inst index bin tracks} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set half [expr {round(0.0185 * $dbu)}]
+    set end_to_end [expr {round(0.031 * $dbu)}]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set total 0
+        set free 0
+        set blockers {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ne "M1"} continue
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                if {$x2 - $x1 > $y2 - $y1} continue
+                if {$orient in {MY R180}} {
+                    lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+                }
+                if {$orient in {MX R180}} {
+                    lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+                }
+                set center [expr {$x + ($x1 + $x2) / 2}]
+                set low [expr {$y + $y1}]
+                set high [expr {$y + $y2}]
+                # Each M2 track whose wire lies wholly on the pin
+                set position [lsearch -sorted -integer -bisect $tracks [expr {$low + $half / 2 - 1}]]
+                for {incr position} {$position < [llength $tracks]} {incr position} {
+                    set track [lindex $tracks $position]
+                    if {$track + $half / 2 > $high} break
+                    incr total
+                    set from [expr {$center - $half - $end_to_end}]
+                    set to [expr {$center + $half + $end_to_end}]
+                    set taken {}
+                    for {set i [expr {$from / $bin}]} {$i <= $to / $bin} {incr i} {
+                        set key $i,[expr {$track / $bin}]
+                        if {![dict exists $index $key]} continue
+                        foreach wire [dict get $index $key] {
+                            lassign $wire wire_layer a1 b1 a2 b2
+                            if {$wire_layer eq "M2" && $b1 < $track && $b2 > $track && $a1 < $to && $a2 > $from} {
+                                lappend taken $wire
+                            }
+                        }
+                    }
+                    if {[llength $taken]} {
+                        lappend blockers {*}$taken
+                    } else {
+                        incr free
+                    }
+                }
+            }
+        }
+        lappend pins [list [[$iterm getMTerm] getName] $total $free [lsort -unique $blockers]]
+    }
+    return $pins
+}
+
+# Return the least number of free M2 landings that a pin of a given number of landings needs
+# At least two and at least half of them, or all when the pin has fewer than two. Of the 19 new
+# pins at which run r27's held route left its markers, 16 had fewer, against 89 of its other
+# 1,580 new pins.
+proc landings_needed {total} {
+    return [expr {min($total, max(2, ($total + 1) / 2))}]
+}
+
+# Return the held M2 boxes that take the landings of a cell's pins that have too few left
+# Each item is an indexed box, {LAYER x1 y1 x2 y2 NET}, once.
+proc landing_conflicts {inst index bin tracks} {
+    set conflicts {}
+    foreach pin [pin_landings $inst $index $bin $tracks] {
+        lassign $pin name total free blockers
+        if {$free < [landings_needed $total]} {
+            lappend conflicts {*}$blockers
+        }
+    }
+    return [lsort -unique $conflicts]
+}
