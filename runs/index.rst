@@ -303,3 +303,13 @@ rows of their names.
      - 39 router markers at iteration 12 (stopped, not converged)
      - \-
      - :doc:`r27_v2_wider_padding`
+   * - r28
+     - 601946b
+     - version 2 with M2 landings kept at the new gates' pins and new flops on clean sites; route stopped after 37 iterations, not converged
+     - -7.9 (global route estimate)
+     - -7.9
+     - +5.1 (FF)
+     - \-
+     - 3 router markers from iteration 8 on (stopped, not converged)
+     - \-
+     - :doc:`r28_v2_pin_landings`
