@@ -993,7 +993,9 @@ query and saves a database:
    grows by their number, and write the new chain listing.
 #. Give the new flops clock leaves of their own, built as the tree's leaves
    are (a leaf buffer at the centre of at most 20 sinks within 24 um), hung
-   on the branch net that feeds the nearest leaf of the same unit. Hanging
+   on the branch net that feeds the unit's released leaf nearest the centre
+   of its new flops, behind copies of that leaf's delay cells, one pattern
+   for all of the unit's new leaves so that they arrive together. Hanging
    them on existing leaves would take clock-pin slew past its limit and would
    change the frozen tree's sinks.
 #. Place the new cells with every released cell locked, and check clock
@@ -1006,7 +1008,10 @@ query and saves a database:
    keeps too few M2 landings: a landing is an M2 track across the M1 pin
    with room for the kit's minimum M2 patch and the end-to-end spacing to
    any held M2 on that track, and a pin needs two of them and at least half
-   of its own, or all when it has fewer than two. Round by round, each
+   of its own, or all when it has fewer than two. A pin also needs one free
+   on-grid access point, where an M2 track and an M3 track cross it, if it
+   has any: the router prefers those points and does not weigh held wires
+   in choosing them. Round by round, each
    failing cell moves to the nearest free site within 20 um where it passes
    both, and is legalized with every other cell locked; a cell with no such
    site is legalized again with placement blockages over the wires that it
@@ -1020,7 +1025,9 @@ query and saves a database:
 #. Repair slew, hold and setup on the incremental global route in the order
    of the kit-update ECO, renaming every cell and net that the repair adds
    with the ``eco_v2_`` prefix, and keep the new and moved cells clear of
-   held wires in the same way. The repair runs in a session of its own from
+   held wires in the same way. The new registers of paths still short of
+   setup then take faster threshold-voltage twins, which keep their outline
+   and pins, where the endpoint gains and hold keeps its margin. The repair runs in a session of its own from
    the placed database, since in the session that placed the cells it
    stopped with EST-0104.
 

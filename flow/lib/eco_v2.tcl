@@ -430,8 +430,9 @@ if {$from_step <= 4} {
 
 # Step 5: give the new flops clock leaves of their own
 # Each unit's flops are split into groups of at most 20 within 24 um, as the tree's leaves were
-# built, and each group gets a leaf buffer of the tree's leaf master at its centre. The nearest
-# leaf of the unit's released registers serves as the pattern: the new leaf hangs on the same
+# built, and each group gets a leaf buffer of the tree's leaf master at its centre. The leaf of
+# the unit's released registers nearest the centre of its new flops serves as the pattern of
+# every new leaf of the unit: the new leaf hangs on the same
 # branch net behind copies of that leaf's own delay cells, so that it arrives with it. Hung
 # behind the released delay cell itself, a new leaf doubled that weak cell's load and made its
 # leaf 27 ps late. The frozen tree's own leaves keep their sinks.
@@ -451,16 +452,22 @@ if {$from_step <= 5} {
         }
         puts "eco_v2: $unit offers [dict size $siblings] leaves on [dict size $branches] branch nets"
 
+        # One pattern for all of the unit's new leaves: the leaf nearest the centre of its new
+        # flops. Each group taking the leaf nearest its own centre, the counter's two leaves
+        # copied delay chains of HB1 and HB2 cells and arrived 29 ps apart at SS, which cost a
+        # path between them its setup (-7.9 ps after repair, run r28).
         set sinks [lmap inst $flops { list $inst [inst_xy $inst] }]
+        set unit_centre [centroid [lmap sink $sinks { lindex $sink 1 }]]
+        set best ""
+        dict for {name count} $siblings {
+            set buffer [$block findInst $name]
+            set gap [distance [inst_xy $buffer] $unit_centre]
+            if {$best eq "" || $gap < [lindex $best 1]} { set best [list $buffer $gap] }
+        }
+        set sibling [lindex $best 0]
         foreach group [split_sinks $sinks $leaf_most [ord::microns_to_dbu $leaf_diameter]] {
             set centre [centroid [lmap sink $group { lindex $sink 1 }]]
-            set best ""
-            dict for {name count} $siblings {
-                set buffer [$block findInst $name]
-                set gap [distance [inst_xy $buffer] $centre]
-                if {$best eq "" || $gap < [lindex $best 1]} { set best [list $buffer $gap] }
-            }
-            lassign $best sibling gap
+            set gap [distance [inst_xy $sibling] $centre]
             lassign [leaf_chain $sibling] branch delays
             set upstream $branch
             set stage 0
@@ -864,6 +871,48 @@ if {$from_step <= 8} {
     global_route -end_incremental -congestion_report_file $report_dir/eco_v2_congestion_repair.rpt
     check_placement -verbose
     global_connect
+
+    # Swap the new registers of failing setup paths to their faster twins
+    # The new counter's saturation chain is eight OR5 gates, all SLVT after the repair, and its
+    # clock-to-output and setup time are the flops' own: the repair left it 7.9 ps short at SS in
+    # run r28 and 7.6 ps in r29. A twin keeps the outline, the pins and the wires. A swap stays if
+    # it raises the endpoint's setup slack and keeps its hold slack above the margin and the
+    # design's worst setup and hold slack at their floors. The parasitics stay those that the
+    # repair read, since a swap moves no wire.
+    set flop_swaps 0
+    for {set round 0} {$round < 3} {incr round} {
+        set progress 0
+        foreach endpoint [failing_endpoints max $eco_setup_margin] {
+            set path_end [endpoint_path $endpoint max]
+            set slack [get_property $path_end slack]
+            foreach pin [list [get_property $path_end startpoint] $endpoint] {
+                set inst [pin_instance $pin]
+                if {$inst eq "NULL" || ![dict exists $new_set [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+                set before [$inst getMaster]
+                set best $before
+                set best_slack $slack
+                set floors [design_floors -1e9 $eco_hold_margin]
+                foreach twin [vt_twins $inst faster] {
+                    vt_swap $inst $twin
+                    set now [endpoint_slack $endpoint max]
+                    if {$now > $best_slack + 0.05 && [endpoint_slack $endpoint min] >= $eco_hold_margin && [design_kept $floors]} {
+                        set best $twin
+                        set best_slack $now
+                    }
+                }
+                vt_swap $inst $best
+                if {$best ne $before} {
+                    puts [format "eco_v2: setup swap %s %s -> %s (%s %.1f -> %.1f ps)" [$inst getName] [$before getName] \
+                        [$best getName] [get_full_name $endpoint] $slack $best_slack]
+                    set slack $best_slack
+                    incr flop_swaps
+                    set progress 1
+                }
+            }
+        }
+        if {!$progress} break
+    }
+    puts "eco_v2: $flop_swaps new registers swapped to faster twins for setup"
 
     set figures_after [repair_figures]
     print_figures "before repair" $figures_before

@@ -685,8 +685,9 @@ proc place_flops_clear {flops held_nets skip} {
 # or obstruction too close to one is a short or spacing fault that the route cannot mend (21 new
 # flops had released M2 wires across their M2 pins in run r22). Held M2 wires that run over a
 # pin also take its landings: run r27's route left 31 of its 39 markers against held M2 at new
-# cells' pins, most of them pins with none or one free landing (landings_needed). The landings
-# are judged on the ECO's own cells (the eco_v2_ prefix) alone: the new flops stay at their
+# cells' pins, most of them pins with none or one free landing (landings_needed), and r28's
+# last two such faults lay at output pins whose on-grid access points were all taken
+# (pin_grid_points). The landings are judged on the ECO's own cells (the eco_v2_ prefix) alone: the new flops stay at their
 # homes, around which their clock leaves are built, and r27's route left no marker at one. Each
 # round moves every cell that meets a held wire or lacks landings to the nearest free place
 # within 20 um that passes both (move_to_clean_spot), and legalizes those cells again, with every
@@ -705,7 +706,7 @@ proc place_clear_of_wires {cells held_nets {rounds 12}} {
     }
     set layer_names [lsort -unique [concat $layer_names M2]]
     set index [wire_index $held_nets $layer_names $bin]
-    set tracks [track_positions M2]
+    set tracks [list [track_positions M2] [track_positions M3]]
     set blockages {}
     set removed {}
     set moved [dict create]
@@ -770,7 +771,7 @@ proc place_clear_of_wires {cells held_nets {rounds 12}} {
     foreach inst $cells {
         if {![string match eco_v2_* [$inst getName]]} continue
         incr gates
-        foreach pin [pin_landings $inst $index $bin $tracks] {
+        foreach pin [pin_landings $inst $index $bin [lindex $tracks 0]] {
             dict incr histogram [lindex $pin 2]
         }
     }

@@ -297,13 +297,98 @@ proc landings_needed {total} {
     return [expr {min($total, max(2, ($total + 1) / 2))}]
 }
 
+# Return the on-grid access points of each signal pin of a cell, and the held M2 boxes that take them
+# The router prefers to reach a pin at a point where an M2 track and an M3 track cross the M1
+# pin, so that a via stack can rise at once, and it chose such a point under a held M2 wire at
+# the two output pins at which run r28's route kept its last faults against held wires: every
+# on-grid point of those pins was taken, while four of their six landings on the pins' upright
+# bars were free. m2_tracks and m3_tracks are the tracks' positions (track_positions). Each item
+# is {PIN TOTAL FREE BLOCKERS}, as pin_landings gives.
+proc pin_grid_points {inst index bin m2_tracks m3_tracks} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set half [expr {round(0.0185 * $dbu)}]
+    set end_to_end [expr {round(0.031 * $dbu)}]
+    set cut_half [expr {round(0.009 * $dbu)}]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set total 0
+        set free 0
+        set blockers {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ne "M1"} continue
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                if {$orient in {MY R180}} {
+                    lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+                }
+                if {$orient in {MX R180}} {
+                    lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+                }
+                set x1 [expr {$x + $x1}]
+                set x2 [expr {$x + $x2}]
+                set y1 [expr {$y + $y1}]
+                set y2 [expr {$y + $y2}]
+                # Each M3 track whose cut lies on the pin, crossed with each M2 track on the pin
+                set column [lsearch -sorted -integer -bisect $m3_tracks [expr {$x1 + $cut_half - 1}]]
+                for {incr column} {$column < [llength $m3_tracks]} {incr column} {
+                    set point_x [lindex $m3_tracks $column]
+                    if {$point_x + $cut_half > $x2} break
+                    set row [lsearch -sorted -integer -bisect $m2_tracks [expr {$y1 - 1}]]
+                    for {incr row} {$row < [llength $m2_tracks]} {incr row} {
+                        set track [lindex $m2_tracks $row]
+                        if {$track > $y2} break
+                        incr total
+                        set from [expr {$point_x - $half - $end_to_end}]
+                        set to [expr {$point_x + $half + $end_to_end}]
+                        set taken {}
+                        for {set i [expr {$from / $bin}]} {$i <= $to / $bin} {incr i} {
+                            set key $i,[expr {$track / $bin}]
+                            if {![dict exists $index $key]} continue
+                            foreach wire [dict get $index $key] {
+                                lassign $wire wire_layer a1 b1 a2 b2
+                                if {$wire_layer eq "M2" && $b1 < $track && $b2 > $track && $a1 < $to && $a2 > $from} {
+                                    lappend taken $wire
+                                }
+                            }
+                        }
+                        if {[llength $taken]} {
+                            lappend blockers {*}$taken
+                        } else {
+                            incr free
+                        }
+                    }
+                }
+            }
+        }
+        lappend pins [list [[$iterm getMTerm] getName] $total $free [lsort -unique $blockers]]
+    }
+    return $pins
+}
+
 # Return the held M2 boxes that take the landings of a cell's pins that have too few left
-# Each item is an indexed box, {LAYER x1 y1 x2 y2 NET}, once.
+# A pin fails with fewer free landings than landings_needed, or with on-grid access points of
+# which none is free. tracks is {M2_TRACKS M3_TRACKS}. Each item is an indexed box, {LAYER x1 y1
+# x2 y2 NET}, once.
 proc landing_conflicts {inst index bin tracks} {
+    lassign $tracks m2_tracks m3_tracks
     set conflicts {}
-    foreach pin [pin_landings $inst $index $bin $tracks] {
+    foreach pin [pin_landings $inst $index $bin $m2_tracks] {
         lassign $pin name total free blockers
         if {$free < [landings_needed $total]} {
+            lappend conflicts {*}$blockers
+        }
+    }
+    foreach pin [pin_grid_points $inst $index $bin $m2_tracks $m3_tracks] {
+        lassign $pin name total free blockers
+        if {$total > 0 && $free == 0} {
             lappend conflicts {*}$blockers
         }
     }
