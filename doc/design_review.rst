@@ -308,14 +308,15 @@ reviewed before its scripts were written (R26 to R30).
        first. One detailed route then takes the changed nets alone, in a
        scratch session from the DEF in which every other net's wires are
        obstructions, and the new wiring is joined back. The placement keeps
-       new cells clear of held wires and keeps two free M2 landings at each
-       pin of the ECO's gates, and pin access of the new cells and their
+       new cells clear of held wires and keeps two free M2 landings and a
+       free on-grid access point at each pin of the ECO's gates, and pin
+       access of the new cells and their
        neighbours is checked before the route.
      - The ECO's count of rerouted nets (``make v2-eco-counts``), and the
        routing and drc checks of ``amrum_spf_v2``. Not yet covered: the
-       held route has not converged in runs r23 to r28 (best 3 router
-       markers, r28), and ``amrum_spf_v2:routing`` stands in the pending
-       list.
+       held route has not converged in runs r23 to r30 (best 1 router
+       marker, r30, between two routed nets), and ``amrum_spf_v2:routing``
+       stands in the pending list.
    * - R29
      - About 34 new flops have no clock leaf. Hung on the nearest leaf, they
        would give it about 52 sinks and pass the 60 ps clock-pin slew limit

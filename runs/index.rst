@@ -313,3 +313,23 @@ rows of their names.
      - 3 router markers from iteration 8 on (stopped, not converged)
      - \-
      - :doc:`r28_v2_pin_landings`
+   * - r29
+     - 344657b
+     - version 2 with one delay pattern for a unit's new leaves; stopped at the start of the route
+     - -7.6 (global route estimate)
+     - \-
+     - +5.1 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`r29_v2_one_leaf_pattern`
+   * - r30
+     - 344657b
+     - version 2 with free on-grid access points at ECO pins and faster twins for the counter's flops; route stopped, not converged
+     - +7.2 (global route estimate)
+     - 0
+     - +5.1 (FF)
+     - \-
+     - 1 router marker from iteration 7 on (stopped, not converged)
+     - \-
+     - :doc:`r30_v2_grid_points_and_flop_twins`

@@ -21,7 +21,7 @@ It ran in the default build folder. Steps 1 to 7 ran under ``make
 v2-route``. The first repair session then stopped with RSZ-3006 at a
 released net whose loads include held buffers, and the script did not read
 the net's name from the error. It was fixed to read the log (the same
-commit), and step 8 ran again by hand from the placed database, with the
+commit), and step 8 ran again outside make from the placed database, with the
 environment that make gives it. The repair stage's content stamp was then
 written by ``make build/amrum_spf_v2/stamps/repair.hash``, and the
 stage's outputs were touched, so that ``make v2-route`` went on to the
@@ -42,11 +42,11 @@ routed:
   moved in twelve rounds, one blockage at a time, 12 um from its home, and
   still met held wires. The ECO stopped.
 - The flops exempt from the landing rule: the same stall flop still
-  wandered, against held M1 and M2 this time. Stopped by hand.
+  wandered, against held M1 and M2 this time. The run was stopped.
 - The nearest clean site for every failing cell at the placement: one
   round was enough, but the flops moved up to 15.7 um, and the counter's two
   leaves grew to 28.1 and 29.5 um, past the 24 um that the leaves keep.
-  Stopped by hand. A leaf wider than 24 um once placed now stops the ECO.
+  The run was stopped. A leaf wider than 24 um once placed now stops the ECO.
 
 The ECO to the global route
 ---------------------------

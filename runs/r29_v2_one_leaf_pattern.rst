@@ -4,7 +4,8 @@ r29: one delay pattern for a unit's new leaves
 r29 ran the version-2 ECO of r28 with one change: every new leaf of a unit
 copies the delay chain of the released leaf nearest the centre of all the
 unit's new flops. In r28, each leaf copied the chain of the released leaf
-nearest its own centre. The run went through ``make v2-route`` up to the
+nearest its own centre. The change was committed in 344657b, together with
+r30's two changes, which r29 did not have. The run went through ``make v2-route`` up to the
 repair, and was stopped at the start of the route. Between its placement and
 its repair session, the landing check in ``flow/lib/eco_v2_shapes.tcl``
 was edited for r30, so it is not known which version the repair session

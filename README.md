@@ -47,18 +47,19 @@ testbench, model and case changes are patches under `eco/`, and its bench
 passes on the patched copies (10 runs; mutants 29 of 30 and 18 of 20 caught,
 coverage 100% of lines and 99.5% of branches). The ECO script carries it
 into the kit-update level's routed database up to the repair on the
-incremental global route (run r28: 484 instances added and 87 removed of
-42,567, 1.34%; clock insertion and skew as released; setup -7.9 ps at SS on
-the global route's estimate, inside the new counter, whose two new leaves
-arrived 29 ps apart). The route of its 709 changed nets with every other
-net held has not converged in five attempts (r23, r25, r26, r27, r28). The
-best, r28, kept two free M2 landings at every pin of the ECO's gates and put
-the new flops on sites clear of held wires, and left 3 router markers from
-iteration 8 on: M2 shorts at the pins of three new gates in the register
-unit (r27: 39). The item stands in `signoff/pending`
-(`amrum_spf_v2:routing`). The level has no final database, no sign-off run,
-no rows in `runs/signoff.csv` and no hand-off views. The records
-`runs/r22_v2_eco.rst` to `runs/r28_v2_pin_landings.rst` give what ran and
+incremental global route (run r30: 481 instances added and 87 removed of
+42,567, 1.33%; clock insertion and skew as released; setup +7.2 ps at SS on
+the global route's estimate, after four of the new counter's flops took
+SLVT twins). The route of its 706 changed nets with every other net held
+has not converged in six attempts (r23, r25, r26, r27, r28, r30). The best,
+r30, kept two free M2 landings and a free on-grid access point at every pin
+of the ECO's gates and put the new flops on sites clear of held wires. It
+left one router marker from iteration 7 on (r27: 39, r28: 3): an M2 short
+between two rerouted nets at the input pins of one new gate in the register
+unit. The item stands in `signoff/pending` (`amrum_spf_v2:routing`). The
+level has no final database, no sign-off run, no rows in
+`runs/signoff.csv` and no hand-off views. The records
+`runs/r22_v2_eco.rst` to `runs/r30_v2_grid_points_and_flop_twins.rst` give what ran and
 what did not. A rebuild of the released levels on another machine (r24)
 routed the first level in five iterations instead of seven, with the
 kit-update level's setup at SS of +16.5 ps instead of +7.2 ps; the next
@@ -103,22 +104,22 @@ own target for the kit update, not a limit.
 | Reset simulation, four-state | no unknown control output | pass | RTL as frozen |
 
 Version 2 (`amrum_spf_v2`) has the limits of `amrum_spf_eco`. Its figures so
-far come from run r28 (commit 601946b), whose route was stopped before it
+far come from run r30 (commit 344657b), whose route was stopped before it
 converged, and from its bench checks. It has no routed figures.
 
-| Target | Limit or plan target | `amrum_spf_v2` (r28, before the detailed route) |
+| Target | Limit or plan target | `amrum_spf_v2` (r30, before the detailed route) |
 |---|---|---|
 | ID and STALL_CYCLES | as the interface document | bench passes on the patched RTL (10 runs) |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (the release's three survivors; 19 more mutants of the new logic, made by hand, all caught) |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches |
-| Size of the change | under 2% of 42,567 instances | 484 added, 87 removed, 0 resized (1.34%) |
+| Size of the change | under 2% of 42,567 instances | 481 added, 87 removed, 0 resized (1.33%) |
 | Banned instances | 0 | 0 |
 | Core clock, kit update's RC, before any route | insertion <= 350 ps, skew <= 80 ps, clock-pin slew <= 60 ps at TT | insertion 336.1 / 254.5 / 214.9 ps, skew 68.4 / 39.0 / 28.6 ps at SS / TT / FF, slew 47.0 ps at TT (estimates for the changed nets) |
-| New clock leaves | at most 20 sinks within 24 um | 17, 17 and 1 flops, 11.6, 15.5 and 0 um wide |
-| Setup at SS | WNS >= 0 | -7.9 ps on the global route's estimate (missed; `u_regs.stall_cycles[0]` to `[24]`) |
+| New clock leaves | at most 20 sinks within 24 um | 17, 17 and 1 flops, 15.5, 11.6 and 0 um wide |
+| Setup at SS | WNS >= 0 | +7.2 ps on the global route's estimate |
 | Hold | >= 0 | +13.5 ps at SS, +5.1 ps at FF on the same estimate |
-| Scan shift through every chain | all 8 | all 8 on r22's repaired netlist with the new listing; not run on r28's |
-| Nets rerouted | only those of new or changed cells | not routed (route stopped at 3 markers; pending) |
+| Scan shift through every chain | all 8 | all 8 on r22's repaired netlist with the new listing; not run on r30's |
+| Nets rerouted | only those of new or changed cells | not routed (route stopped at 1 marker; pending) |
 | Whole sign-off | SIGNOFF PASS | not run (no final database) |
 
 GROUPS is 32, the largest setting, which synthesizes to about 40,400 cells.
