@@ -115,11 +115,22 @@ ci-early: $(BUILD_DIR)/4_place.odb
 # runs then go side by side, because a third beside them, or a detailed route beside two, runs
 # the machine out of memory. This level's run is followed by version 2's, and the kit-update
 # level's goes beside them, each with its own checks.
+# Where version 2's database cannot be built, the other two levels are still signed off, version
+# 2 gets no sign-off run, and make signoff fails and says so.
 PROJECT_CHECKS := clock-report check-floorplan
-signoff: finish eco-kit v2-eco
+signoff: finish eco-kit
+	@v2_built=1; \
+	$(MAKE) --no-print-directory v2-eco || v2_built=0; \
+	if [ $$v2_built = 1 ]; then first=signoff-run-then-v2; else first=signoff-run; fi; \
+	status=0; \
 	$(MAKE) --no-print-directory -k -j $(words signoff-run-then-v2 $(PROJECT_CHECKS) signoff-eco-level) \
-	    signoff-run-then-v2 $(PROJECT_CHECKS) signoff-eco-level \
-	    ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" V2_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_JOBS=$(FULL_SIGNOFF_JOBS)
+	    $$first $(PROJECT_CHECKS) signoff-eco-level \
+	    ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" V2_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_JOBS=$(FULL_SIGNOFF_JOBS) || status=1; \
+	if [ $$v2_built = 0 ]; then \
+	    echo "signoff: version 2's database was not built (make v2-eco failed), so amrum_spf_v2 has no sign-off run"; \
+	    status=1; \
+	fi; \
+	exit $$status
 
 # Run this level's whole run, then version 2's with its checks, whether the first passed or not
 signoff-run-then-v2:

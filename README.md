@@ -177,7 +177,7 @@ counts as signed off.
 | `make cts`, `make groute`, `make route` | Clock tree, global and detailed routing |
 | `make eco` | Slew, hold and setup repair on the routed database, on extracted parasitics (setup on the kit update's extraction too): threshold-voltage swaps first, which move no wire, then new or resized cells with a detailed route for what the swaps leave |
 | `make finish` | Final database, netlist, extraction and GDS, from the ECO stage's database |
-| `make signoff` | Every level's database to GDS (the first closure, the kit-update ECO and version 2), then the whole `signoff run` of each level with the project's own checks beside it, at most two runs at a time (each written to `runs/signoff.csv` in rows of its name); `RELEASE=1` applies the release bars instead of recording |
+| `make signoff` | Every level's database to GDS (the first closure, the kit-update ECO and version 2), then the whole `signoff run` of each level with the project's own checks beside it, at most two runs at a time (each written to `runs/signoff.csv` in rows of its name); `RELEASE=1` applies the release bars instead of recording. Where version 2's database cannot be built, the other two levels are still signed off, and make fails and says so |
 | `make eco-kit` | The kit-update ECO on the final database, in `build/amrum_spf_eco/`: extraction with the update's rules, banned cells swapped, slew, hold and setup repaired, new cells placed and routed only where swaps leave a miss |
 | `make eco-counts`, `make eco-clock-report`, `make eco-scan-sim` | The ECO's added, removed, resized and banned instances against the frozen database (fails at 15%); its clock report on the update's extraction; a shift through every chain of its database |
 | `make v2-sources`, `make v2-synth` | Version 2's patched copies of the RTL, bench, model and cases with its design description, in `build/amrum_spf_v2/src/`; the patched RTL synthesized once as the ECO's reference |
