@@ -1134,7 +1134,9 @@ it runs.
 runs the ``signoff`` command on ``amrum_spf`` and on ``amrum_spf_eco`` side
 by side, each with its checks of the table beside it, and on
 ``amrum_spf_v2`` with its own checks once the first level's run has ended,
-so that no more than two whole runs share the machine. CI runs
+so that no more than two whole runs share the machine. Where version 2's
+database cannot be built, the first two levels are still signed off,
+version 2 gets no sign-off run, and ``make signoff`` fails and says so. CI runs
 ``check-floorplan`` on the placed design, the early sign-off of every level
 (version 2's on its reference netlist), and version 2's lock, design and
 testbench checks on its patched copies.
