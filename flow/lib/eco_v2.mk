@@ -95,7 +95,7 @@ v2-route: $(V2_ROUTE_FILES)
 # Stage inputs, judged by content
 V2_ROUTE_INPUTS := $(V2_BUILD_DIR)/eco_5_repair.odb $(V2_BUILD_DIR)/reports/eco_v2_route_nets.txt \
                    $(V2_START_DIR)/kit_update/setRC.tcl $(V2_START_DIR)/kit_update/rcx_patterns.rules \
-                   $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco_v2_route.tcl flow/lib/eco_v2_route_scratch.tcl flow/lib/eco_v2_shapes.tcl \
+                   $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco_v2_route.tcl flow/lib/eco_v2_route_scratch.tcl flow/lib/eco_v2_shapes.tcl flow/lib/eco_v2_procs.tcl flow/lib/eco_v2_mend.tcl \
                    flow/lib/eco_v2_nets.py flow/lib/kit_update_extract.tcl flow/lib/stream_gds.py
 
 $(V2_STAMPS)/route.hash: FORCE $(V2_REPAIR_FILES)

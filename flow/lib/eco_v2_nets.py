@@ -104,8 +104,16 @@ def compare(arguments):
     rewired = []
     if arguments.routed_def:
         _, _, scratch, _ = read_sections(arguments.routed_def)
+        expected = {name: scratch.get(name) for name in routed}
+        # A net routed again by a mend round carries the last such round's wiring
+        for mend_def, mend_nets in arguments.mend or []:
+            _, _, mend_scratch, _ = read_sections(mend_def)
+            for name in read_names(mend_nets):
+                if name not in routed:
+                    sys.exit(f"eco_v2_nets: {name} of {mend_nets} is not a routed net of {arguments.nets}")
+                expected[name] = mend_scratch.get(name)
         for name in sorted(routed):
-            if name in final and wiring(final[name]) != wiring(scratch[name]):
+            if name in final and (expected[name] is None or wiring(final[name]) != wiring(expected[name])):
                 rewired.append(name)
     with open(arguments.report, "w") as report:
         for name in changed:
@@ -138,6 +146,8 @@ def main():
     compare_parser.add_argument("--final-def", required=True)
     compare_parser.add_argument("--nets", required=True)
     compare_parser.add_argument("--routed-def", help="the scratch route's DEF, whose wiring the routed nets must carry")
+    compare_parser.add_argument("--mend", nargs=2, action="append", metavar=("DEF", "NETS"),
+                                help="a mend round's scratch DEF and its nets, which carry that round's wiring instead")
     compare_parser.add_argument("--report", required=True)
     compare_parser.set_defaults(run=compare)
     arguments = parser.parse_args()

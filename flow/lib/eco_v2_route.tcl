@@ -1,9 +1,18 @@
 # Version-2 ECO route and final views
+# The changed nets are routed with every other net held (the route), the routed wiring is joined
+# into the database and saved as eco_6_route.odb, and any markers left are mended in up to three
+# rounds (eco_v2_mend.tcl), each routing a few nets again with every other net held. With
+# V2_ROUTE_RESUME=mend in its environment the stage starts again from eco_6_route.odb and the
+# route's markers.
 
-set stage_input $::env(BUILD_DIR)/eco_5_repair.odb
+set resume_mend [expr {[info exists ::env(V2_ROUTE_RESUME)] && $::env(V2_ROUTE_RESUME) eq "mend"}]
+set stage_input $::env(BUILD_DIR)/[expr {$resume_mend ? "eco_6_route.odb" : "eco_5_repair.odb"}]
 source flow/lib/load.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/eco_v2_shapes.tcl
+source flow/lib/eco_v2_procs.tcl
+source flow/lib/eco_v2_mend.tcl
 set ::clock_tree_built 1
 foreach sdc $sdc_func { read_constraints $sdc }
 set block [ord::get_db_block]
@@ -35,6 +44,7 @@ foreach name $route_names {
     }
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         lappend problems "$name is a supply or special net"
+    } elseif {$resume_mend} {
     } elseif {[$net getWire] ne "NULL"} {
         lappend problems "$name still has wires"
     } elseif {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -63,60 +73,53 @@ puts "eco_v2_route: [dict size $route_nets] nets to route, $held nets held"
 # Check the placement before the route
 check_placement -verbose -report_file_name $report_dir/eco_v2_route_placement_before.rpt
 
-# Write the start DEF, the route list and its guides for the scratch session
-write_def $route_dir/start.def
-set handle [open $route_dir/route_nets.txt w]
-puts $handle [join [dict keys $route_nets] \n]
-close $handle
-set handle [open $route_dir/route_nets.guide w]
-dict for {name net} $route_nets {
-    puts $handle "$name\n("
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+# Write the start DEF, the route list and its guides for a scratch session in a folder of its own
+proc write_scratch_start {pass_dir nets} {
+    file mkdir $pass_dir
+    write_def $pass_dir/start.def
+    set handle [open $pass_dir/route_nets.txt w]
+    puts $handle [join [dict keys $nets] \n]
+    close $handle
+    set handle [open $pass_dir/route_nets.guide w]
+    dict for {name net} $nets {
+        puts $handle "$name\n("
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+        }
+        puts $handle ")"
     }
-    puts $handle ")"
+    close $handle
 }
-close $handle
 
-# Run one step of the scratch route, which starts from the start DEF each time
+# Run one step of the scratch route, which starts from the start DEF of its folder each time
 # The scratch sessions run on twelve threads, as the released route does, since nothing runs
 # beside a route; the count is fixed, so that a run repeats.
 set scratch_threads 12
-proc scratch_step {step} {
-    global route_dir scratch_threads
-    exec env ROUTE_DIR=$route_dir ROUTE_STEP=$step ROUTE_THREADS=$scratch_threads /usr/bin/time -f "%e %M" -o $route_dir/${step}_time.txt \
+proc scratch_step {pass_dir step end_iteration} {
+    global scratch_threads
+    exec env ROUTE_DIR=$pass_dir ROUTE_STEP=$step ROUTE_THREADS=$scratch_threads ROUTE_END_ITER=$end_iteration \
+        /usr/bin/time -f "%e %M" -o $pass_dir/${step}_time.txt \
         openroad -no_init -exit -threads $scratch_threads flow/lib/eco_v2_route_scratch.tcl \
-        |& tee $route_dir/${step}.log >@ stdout
-    set handle [open $route_dir/${step}_time.txt]
+        |& tee $pass_dir/${step}.log >@ stdout
+    set handle [open $pass_dir/${step}_time.txt]
     set figures [lindex [split [string trim [read $handle]] \n] end]
     close $handle
     return $figures
 }
 
-# Check the pin access of the new cells and their neighbours before any route
-scratch_step access
-
-# Route the changed nets with every other net held
-lassign [scratch_step route] route_seconds route_peak_kb
-set handle [open $route_dir/route_result.txt]
-set route_result [dict create {*}[read $handle]]
-close $handle
-puts [format "eco_v2_route: scratch route of %d nets took %.0f s, peak %.1f GB, %d violations" \
-    [dict size $route_nets] $route_seconds [expr {$route_peak_kb / 1048576.0}] [dict get $route_result violations]]
-if {[dict get $route_result violations]} {
-    error "eco_v2_route: the route left [dict get $route_result violations] violations, listed in $route_dir/route_drc.rpt"
+# Check the pin access and route the given nets with every other net held
+# Returns the route's seconds, peak memory in kB and violations.
+proc scratch_pass {pass_dir nets end_iteration} {
+    scratch_step $pass_dir access $end_iteration
+    lassign [scratch_step $pass_dir route $end_iteration] seconds peak_kb
+    set handle [open $pass_dir/route_result.txt]
+    set result [dict create {*}[read $handle]]
+    close $handle
+    puts [format "eco_v2_route: scratch route of %d nets in %s took %.0f s, peak %.1f GB, %d violations" \
+        [dict size $nets] $pass_dir $seconds [expr {$peak_kb / 1048576.0}] [dict get $result violations]]
+    return [list $seconds $peak_kb [dict get $result violations]]
 }
-
-# Cut the routed nets' wiring out of the scratch DEF
-exec python3 flow/lib/eco_v2_nets.py cut --routed-def $route_dir/routed.def --nets $route_dir/route_nets.txt \
-    --out $route_dir/routed_nets.def >@ stdout 2>@ stderr
-
-# Read the routed wiring into a database of its own
-set routed_db [odb::dbDatabase_create]
-odb::read_lef $routed_db $tech_lef
-odb::read_def [$routed_db getTech] $route_dir/routed_nets.def
-set routed_block [[$routed_db getChip] getBlock]
 
 # Return a layer rule of this database for one of the routed database's
 proc rule_of {rule} {
@@ -181,14 +184,73 @@ proc copy_wire {source_net net} {
     $encoder end
 }
 
-# Join the routed wiring into the database
-foreach name [dict keys $route_nets] {
-    set source_net [$routed_block findNet $name]
-    if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} continue
-    copy_wire $source_net [dict get $route_nets $name]
+# Join a scratch route's wiring of the given nets into the database
+proc join_wiring {pass_dir nets} {
+    global tech_lef
+    # Cut the routed nets' wiring out of the scratch DEF
+    exec python3 flow/lib/eco_v2_nets.py cut --routed-def $pass_dir/routed.def --nets $pass_dir/route_nets.txt \
+        --out $pass_dir/routed_nets.def >@ stdout 2>@ stderr
+
+    # Read the routed wiring into a database of its own
+    set routed_db [odb::dbDatabase_create]
+    odb::read_lef $routed_db $tech_lef
+    odb::read_def [$routed_db getTech] $pass_dir/routed_nets.def
+    set routed_block [[$routed_db getChip] getBlock]
+    foreach name [dict keys $nets] {
+        set net [dict get $nets $name]
+        if {[$net getWire] ne "NULL"} {
+            error "eco_v2_route: $name already has wires where $pass_dir's route is to be joined"
+        }
+        set source_net [$routed_block findNet $name]
+        if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} continue
+        copy_wire $source_net $net
+    }
+    odb::dbDatabase_destroy $routed_db
+    puts "eco_v2_route: routed wiring of $pass_dir joined into the database"
 }
-odb::dbDatabase_destroy $routed_db
-puts "eco_v2_route: routed wiring joined into the database"
+
+# Route the changed nets with every other net held, and join their wiring
+# The route ends after 20 iterations: run r30's route reached its last marker at iteration 7 and
+# kept it to iteration 35, and r28's its last three at iteration 8. What it leaves goes to the
+# mend, so the routed database is saved with its markers.
+set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
+set route_end_iteration 20
+set passes {}
+if {!$resume_mend} {
+    write_scratch_start $route_dir $route_nets
+    lassign [scratch_pass $route_dir $route_nets $route_end_iteration] route_seconds route_peak_kb violations
+    join_wiring $route_dir $route_nets
+    write_db $build_dir/eco_6_route.odb
+    set handle [open $route_dir/route_figures.txt w]
+    puts $handle "seconds $route_seconds peak_kb $route_peak_kb violations $violations"
+    close $handle
+} else {
+    set handle [open $route_dir/route_figures.txt]
+    set figures [dict create {*}[read $handle]]
+    close $handle
+    lassign [list [dict get $figures seconds] [dict get $figures peak_kb] [dict get $figures violations]] route_seconds route_peak_kb violations
+    puts "eco_v2_route: resumed from $stage_input, whose route left $violations violations"
+}
+lappend passes [list $route_dir $route_nets $route_seconds $route_peak_kb $violations]
+
+# Mend the markers left, in up to three rounds
+set mends {}
+set previous_dir $route_dir
+for {set round 1} {$violations && $round <= 3} {incr round} {
+    set mend_dir $build_dir/mend_$round
+    file delete -force $mend_dir
+    file mkdir $mend_dir
+    set mend_nets [plan_mend $previous_dir/route_drc.rpt $route_nets $mend_dir/moved_cells.txt]
+    write_scratch_start $mend_dir $mend_nets
+    lassign [scratch_pass $mend_dir $mend_nets $route_end_iteration] seconds peak_kb violations
+    join_wiring $mend_dir $mend_nets
+    lappend passes [list $mend_dir $mend_nets $seconds $peak_kb $violations]
+    lappend mends --mend $mend_dir/routed.def $mend_dir/route_nets.txt
+    set previous_dir $mend_dir
+}
+if {$violations} {
+    error "eco_v2_route: [llength $passes] passes left $violations violations, listed in $previous_dir/route_drc.rpt"
+}
 
 # Fill the new cells' gaps and tie the new cells to the supplies
 set fillers {}
@@ -208,8 +270,9 @@ write_def $build_dir/final.def
 write_verilog -remove_cells [list FILLER* TAPCELL*] $build_dir/final.v
 
 # Compare every held net's routing with the start, byte for byte in the DEF
+# A net routed again by a mend round carries that round's wiring.
 set failed [catch {exec python3 flow/lib/eco_v2_nets.py compare --start-def $route_dir/start.def --final-def $build_dir/final.def \
-    --nets $route_dir/route_nets.txt --routed-def $route_dir/routed.def --report $report_dir/eco_v2_route_nets_compare.rpt} comparison]
+    --nets $route_dir/route_nets.txt --routed-def $route_dir/routed.def {*}$mends --report $report_dir/eco_v2_route_nets_compare.rpt} comparison]
 puts $comparison
 regexp {(\d+) changed;} $comparison -> held_changed
 if {$failed || ![info exists held_changed]} {
@@ -243,10 +306,22 @@ exec klayout -zz -r flow/lib/stream_gds.py \
     -rd allow_empty=fakeram.* \
     -rd out_file=$build_dir/final.gds >@ stdout 2>@ stderr
 
-# Summarize the route
-set summary [format "%d nets routed in %.0f s at a peak of %.1f GB, %d violations, %d held nets changed" \
-    [dict size $route_nets] $route_seconds [expr {$route_peak_kb / 1048576.0}] [dict get $route_result violations] $held_changed]
+# Summarize the route and its mend rounds
+set lines {}
+foreach pass $passes {
+    lassign $pass pass_dir nets seconds peak_kb pass_violations
+    set moved {}
+    if {[file exists $pass_dir/moved_cells.txt]} {
+        set handle [open $pass_dir/moved_cells.txt]
+        set moved [split [string trim [read $handle]] \n]
+        close $handle
+    }
+    lappend lines [format "%s: %d nets routed in %.0f s at a peak of %.1f GB, %d violations left%s" [file tail $pass_dir] \
+        [dict size $nets] $seconds [expr {$peak_kb / 1048576.0}] $pass_violations \
+        [expr {[file tail $pass_dir] eq "route" ? "" : ", [llength $moved] gates moved ([join $moved {, }])"}]]
+}
+lappend lines "$held_changed held nets changed"
 set handle [open $report_dir/eco_v2_route.rpt w]
-puts $handle $summary
+puts $handle [join $lines \n]
 close $handle
-puts "eco_v2_route: $summary"
+foreach line $lines { puts "eco_v2_route: $line" }

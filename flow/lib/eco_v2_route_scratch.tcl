@@ -70,6 +70,24 @@ dict for {name inst} $on_route {
     }
 }
 
+# In a mend round, the new cells are the gates that the round moved
+# The other cells on its nets stand where the first route reached them, their other nets routed
+# and now held.
+if {[file exists $route_dir/moved_cells.txt]} {
+    set handle [open $route_dir/moved_cells.txt]
+    set moved_names [split [string trim [read $handle]] \n]
+    close $handle
+    set new_cells [dict create]
+    foreach name $moved_names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco_v2_scratch: moved cell $name is not in the DEF"
+        }
+        dict set new_cells $name $inst
+    }
+    puts "eco_v2_scratch: mend round, [dict size $new_cells] moved gates taken as the new cells"
+}
+
 # Take the fill out of the scratch design
 # Fillers carry only the supply rails on M1, which the grid draws as well.
 set fillers 0
