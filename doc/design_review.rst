@@ -311,12 +311,17 @@ reviewed before its scripts were written (R26 to R30).
        new cells clear of held wires and keeps two free M2 landings and a
        free on-grid access point at each pin of the ECO's gates, and pin
        access of the new cells and their
-       neighbours is checked before the route.
+       neighbours is checked before the route. The route ends after 20
+       iterations, and a mend round moves the ECO gates at the markers
+       left to free sites and routes their nets again with every other net
+       held.
      - The ECO's count of rerouted nets (``make v2-eco-counts``), and the
-       routing and drc checks of ``amrum_spf_v2``. Not yet covered: the
-       held route has not converged in runs r23 to r30 (best 1 router
-       marker, r30, between two routed nets), and ``amrum_spf_v2:routing``
-       stands in the pending list.
+       routing and drc checks of ``amrum_spf_v2``. The held route did not
+       converge in runs r23 to r30 or in release 1.1 (1 marker after 64
+       iterations); with the mend it does (r31: one gate moved, 0 markers).
+       Not yet covered: the sign-off run of ``amrum_spf_v2``, which waits
+       for setup at SS (-22.0 ps in r31, ``amrum_spf_v2:slack`` in the
+       pending list).
    * - R29
      - About 34 new flops have no clock leaf. Hung on the nearest leaf, they
        would give it about 52 sinks and pass the 60 ps clock-pin slew limit
@@ -336,4 +341,6 @@ reviewed before its scripts were written (R26 to R30).
      - ``make signoff`` builds all three databases first and runs at most
        two whole sign-off runs at a time. A release run takes about four
        and a half hours.
-     - The release run's record.
+     - Release 1.1's record: 4 h 13 min with nothing else on the machine,
+       the two whole runs side by side; version 2 had no database, so its
+       run did not follow.

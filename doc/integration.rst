@@ -15,7 +15,9 @@ The figures in this document come from run r21 (``make signoff`` at commit
 source. Release 1.0 (``make signoff RELEASE=1`` at commit 70fd01e, from an
 empty build folder) rebuilt both levels and measured the same figures, and
 ``make handoff`` on its databases printed the same insertion delays for every
-model. The block is delivered at two levels: ``amrum_spf``, the first
+model. Release 1.1 (``make signoff RELEASE=1`` at commit 7524c74, beside the
+locked limits) signed off both levels again with the same figures; its run
+did not write the views. The block is delivered at two levels: ``amrum_spf``, the first
 closure on the installed kit, and ``amrum_spf_eco``, the same layout re-closed
 by ECO on the updated kit. In r21 the kit-update ECO changed no instance, so
 both levels have one netlist, one layout and one set of pins; their timing
@@ -27,8 +29,8 @@ the released levels, so a chip floorplan and its routing to the block stay
 as they are. What differs at the ports is the register map: ID reads
 0x5350_0220, and word 0x09 holds STALL_CYCLES (Amrum-SPF interface document,
 section Register port). A driver can tell the versions apart by the version
-field of ID. Version 2 is not yet routed or signed off, so its views are not
-delivered, and ``make handoff-v2`` will write them into
+field of ID. Version 2 is routed (run r31) but misses setup at SS by 22 ps
+and is not signed off, so its views are not delivered, and ``make handoff-v2`` will write them into
 ``build/amrum_spf_v2/handoff/`` under the same file names once it is.
 
 

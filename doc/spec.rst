@@ -1045,9 +1045,20 @@ spacing (M2.S.6 and M3.S.6 in a trial). A first session checks that no held
 wire comes too close to a new cell and that every signal pin of the new
 cells, of the cells on the changed nets and of the cells beside the new ones
 has an access point; a second routes, on a fixed twelve threads, and writes
-its markers every fourth iteration. The routed nets' wiring is joined back
-into the patched design, and the held nets' wiring is compared with the
-start's. The stage then fills the rows, writes the final database, netlist,
+its markers every fourth iteration. The route ends after 20 iterations, and
+the routed nets' wiring is joined back into the patched design, markers and
+all, and saved (``eco_6_route.odb``). Markers left are mended in up to three
+rounds (``flow/lib/eco_v2_mend.tcl``): the ECO gates at each marker move to
+the nearest free site within 20 um, away from their old place, where they
+meet no wire that stays, keep the landing rules above and, where such a
+site lies within reach, have every M2 landing of every pin free. The wires
+of their nets and of the changed nets named at the marker are removed, the
+incremental global route gives those nets guides, and the two scratch
+sessions route them alone with every other net held, the first route's
+nets too. A marker that names no changed net, more than ten markers, or a
+gate with no free site stops the stage. The held nets' wiring is then
+compared with the start's, and each routed net's with the scratch route
+that routed it last. The stage then fills the rows, writes the final database, netlist,
 DEF and GDS, and extracts with the kit update's rules.
 
 ``signoff/amrum_spf_v2.toml`` includes the version-2 limits, gives every

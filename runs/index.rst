@@ -333,3 +333,23 @@ rows of their names.
      - 1 router marker from iteration 7 on (stopped, not converged)
      - \-
      - :doc:`r30_v2_grid_points_and_flop_twins`
+   * - release 1.1
+     - 7524c74
+     - everything from an empty build folder beside the locked limits; whole sign-off of the first two levels under the release bars, SIGNOFF PASS both; version 2's held route left 1 marker after 64 iterations, so it has no database and no sign-off run
+     - +24.5, +7.2 (kit update); version 2 +7.2 (global route estimate)
+     - 0
+     - +5.7, +6.9 (FF); version 2 +5.1 (FF, estimate)
+     - 0
+     - 0 router markers, 0 deck markers (first two levels); version 2: 1 router marker
+     - 8,469 (sign-off)
+     - :doc:`release_1_1`
+   * - r31
+     - 1854df0
+     - version 2 on release 1.1's repaired database: held route ended at 20 iterations, one mend round (one gate moved, 7 nets routed again); first routed version-2 database
+     - -22.0 (routed, kit update's extraction)
+     - -389.9
+     - +1.7 (FF)
+     - \-
+     - 0 router markers after the mend (1 after the route)
+     - \-
+     - :doc:`r31_v2_route_mend`

@@ -27,48 +27,51 @@ the updated kit (banned cells, wire capacitance raised by 10% on M1 to M4 and
 functional ECO on the released layout of `amrum_spf_eco`. Only SIGNOFF PASS
 from the `signoff` command counts as signed off.
 
-**Status: release 1.0 at commit 70fd01e; both levels signed off under the
-release bars.** The release run, `make signoff RELEASE=1` in a clean clone
-of 70fd01e with an empty build folder, built every stage of both levels from
-synthesis, with no step by hand, in 3 h 14 min, and gave **SIGNOFF PASS
-amrum_spf** (28 checks passed) and **SIGNOFF PASS amrum_spf_eco** (29
-passed), each within 2% of the record in `runs/signoff.csv` (r21's). The
-project's own checks of both levels passed in the same run. The kit-update
-ECO changed no instance: the frozen database already keeps the banned cells
-out and meets every limit on the update's extraction (setup +7.2 ps at SS).
-The `lock` check was not applicable in the release run, which stood where no
-locked limits lay beside the clone; `signoff run --only lock` on the same
-clone with the locked limits in place passed on both levels.
-`runs/release_1_0.rst` gives what was run and what was not. The RTL is
-frozen at commit ee49c7a.
+**Status: release 1.1 at commit 7524c74; `amrum_spf` and `amrum_spf_eco`
+signed off under the release bars, version 2 (`amrum_spf_v2`) not signed
+off.** The release run, `make signoff RELEASE=1` in a clean clone of 7524c74
+beside the locked limits, with an empty build folder and nothing else on the
+machine, built every stage of all three levels from synthesis, with no step
+outside make, in 4 h 13 min. It gave **SIGNOFF PASS amrum_spf** (29 checks
+passed, the lock check among them) and **SIGNOFF PASS amrum_spf_eco** (30
+passed), each within 2% of the record in `runs/signoff.csv` (r21's), and the
+project's own checks of both levels passed in the same run. Every figure
+equals release 1.0's (commit 70fd01e). The kit-update ECO changed no
+instance: the frozen database already keeps the banned cells out and meets
+every limit on the update's extraction (setup +7.2 ps at SS). In the same
+run, version 2's held route left one marker after 64 iterations, so the
+level got no database and no sign-off run, and `make signoff` ended with an
+error that says so. `runs/release_1_1.rst` gives what was run and what was
+not; `runs/release_1_0.rst` is release 1.0's record. The RTL of the first
+two levels is frozen at commit ee49c7a.
 
-**Version 2 is not signed off, and release 1.1 has not run.** Its RTL,
-testbench, model and case changes are patches under `eco/`, and its bench
-passes on the patched copies (10 runs; mutants 29 of 30 and 18 of 20 caught,
-coverage 100% of lines and 99.5% of branches). The ECO script carries it
-into the kit-update level's routed database up to the repair on the
-incremental global route (run r30: 481 instances added and 87 removed of
-42,567, 1.33%; clock insertion and skew as released; setup +7.2 ps at SS on
-the global route's estimate, after four of the new counter's flops took
-SLVT twins). The route of its 706 changed nets with every other net held
-has not converged in six attempts (r23, r25, r26, r27, r28, r30). The best,
-r30, kept two free M2 landings and a free on-grid access point at every pin
-of the ECO's gates and put the new flops on sites clear of held wires. It
-left one router marker from iteration 7 on (r27: 39, r28: 3): an M2 short
-between two rerouted nets at the input pins of one new gate in the register
-unit. The item stands in `signoff/pending` (`amrum_spf_v2:routing`). The
-level has no final database, no sign-off run, no rows in
-`runs/signoff.csv` and no hand-off views. The records
-`runs/r22_v2_eco.rst` to `runs/r30_v2_grid_points_and_flop_twins.rst` give what ran and
-what did not. A rebuild of the released levels on another machine (r24)
-routed the first level in five iterations instead of seven, with the
-kit-update level's setup at SS of +16.5 ps instead of +7.2 ps; the next
-rebuild (r26) repeated release 1.0's route and figures, and the cause of
-r24's difference is not known.
+**Version 2 is not signed off.** Its RTL, testbench, model and case changes
+are patches under `eco/`, and its bench passes on the patched copies (10
+runs; mutants 29 of 30 and 18 of 20 caught, coverage 100% of lines and
+99.5% of branches). The ECO script carries it into the kit-update level's
+routed database (482 instances added and 87 removed of 42,567, 1.34%; clock
+insertion and skew as released). After the route of its 707 changed nets
+with every other net held missed in seven attempts (r23 to r30 and release
+1.1, best one marker), a mend round now moves the ECO gates at the markers
+left and routes their nets again (commit 1854df0). Run r31 so gave version
+2 its first routed database: 0 markers, no held net changed. It misses setup
+at SS by 22.0 ps on the kit update's extraction (TNS -389.9 ps; the repair
+on the global route's estimate had read +7.2 ps), on released paths of the
+register unit from `u_regs.state[0]` to `u_regs.read_select[*]` that a new
+load, a later launch clock and the new wires' coupling slowed by 37.6 ps.
+No repair after the route exists yet. The item stands in `signoff/pending`
+(`amrum_spf_v2:slack`). The level has no sign-off run, no rows in
+`runs/signoff.csv` and no hand-off views. The records `runs/r22_v2_eco.rst`
+to `runs/r31_v2_route_mend.rst` give what ran and what did not. A rebuild of
+the released levels on another machine (r24) routed the first level in five
+iterations instead of seven, with the kit-update level's setup at SS of
++16.5 ps instead of +7.2 ps; the next rebuilds (r26, release 1.1) repeated
+release 1.0's route and figures, and the cause of r24's difference is not
+known.
 
 ## Targets and results
 
-Figures are from release 1.0 (commit 70fd01e): the whole sign-off runs of
+Figures are from release 1.0 (commit 70fd01e), and release 1.1 (commit 7524c74) gave the same: the whole sign-off runs of
 both levels under the release bars and the project's checks that it ran on
 the same databases. Every figure equals r21's (stages at 6077226, sign-off at
 8683181), whose record the release was compared with. The guard band is the first closure's
@@ -103,24 +106,26 @@ own target for the kit update, not a limit.
 | Scan shift through every chain | all 8 | all 8 shift with the listed length and inversion | all 8 |
 | Reset simulation, four-state | no unknown control output | pass | RTL as frozen |
 
-Version 2 (`amrum_spf_v2`) has the limits of `amrum_spf_eco`. Its figures so
-far come from run r30 (commit 344657b), whose route was stopped before it
-converged, and from its bench checks. It has no routed figures.
+Version 2 (`amrum_spf_v2`) has the limits of `amrum_spf_eco`. Its figures
+come from release 1.1's run up to the repair (commit 7524c74), run r31's
+route and mend on that database (commit 1854df0), and its bench checks. No
+sign-off run of it has been made.
 
-| Target | Limit or plan target | `amrum_spf_v2` (r30, before the detailed route) |
+| Target | Limit or plan target | `amrum_spf_v2` (release 1.1 and r31) |
 |---|---|---|
 | ID and STALL_CYCLES | as the interface document | bench passes on the patched RTL (10 runs) |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (the release's three survivors; 19 more mutants of the new logic, made by hand, all caught) |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches |
-| Size of the change | under 2% of 42,567 instances | 481 added, 87 removed, 0 resized (1.33%) |
+| Size of the change | under 2% of 42,567 instances | 482 added, 87 removed, 0 resized (1.34%) |
 | Banned instances | 0 | 0 |
 | Core clock, kit update's RC, before any route | insertion <= 350 ps, skew <= 80 ps, clock-pin slew <= 60 ps at TT | insertion 336.1 / 254.5 / 214.9 ps, skew 68.4 / 39.0 / 28.6 ps at SS / TT / FF, slew 47.0 ps at TT (estimates for the changed nets) |
-| New clock leaves | at most 20 sinks within 24 um | 17, 17 and 1 flops, 15.5, 11.6 and 0 um wide |
-| Setup at SS | WNS >= 0 | +7.2 ps on the global route's estimate |
-| Hold | >= 0 | +13.5 ps at SS, +5.1 ps at FF on the same estimate |
-| Scan shift through every chain | all 8 | all 8 on r22's repaired netlist with the new listing; not run on r30's |
-| Nets rerouted | only those of new or changed cells | not routed (route stopped at 1 marker; pending) |
-| Whole sign-off | SIGNOFF PASS | not run (no final database) |
+| New clock leaves | at most 20 sinks within 24 um | 17, 17 and 1 flops, 11.6, 15.5 and 0 um wide |
+| Setup at SS | WNS >= 0 | -22.0 ps routed, on the kit update's extraction (TNS -389.9 ps; pending); +7.2 ps on the global route's estimate |
+| Hold | >= 0 | +13.5 ps at SS, +1.7 ps at FF routed |
+| Scan shift through every chain | all 8 | all 8 on r22's repaired netlist with the new listing; not run on r31's final database |
+| Nets rerouted | only those of new or changed cells | the 707 changed nets alone (7 of them routed again by the mend); 44,086 held nets unchanged byte for byte |
+| Detailed routing | no marker | 0 markers after one mend round (1 after the route's 20 iterations) |
+| Whole sign-off | SIGNOFF PASS | not run (setup missed) |
 
 GROUPS is 32, the largest setting, which synthesizes to about 40,400 cells.
 
