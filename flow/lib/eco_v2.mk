@@ -84,29 +84,52 @@ $(V2_REPAIR_FILES) &: $(V2_STAMPS)/repair.hash
 	$(V2_REPAIR_ENV) ECO_V2_TO_STEP=7 $(OPENROAD) flow/lib/eco_v2.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2.log | $(PROGRESS)
 	$(V2_REPAIR_ENV) ECO_V2_FROM_STEP=8 $(OPENROAD) flow/lib/eco_v2.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2_repair.log | $(PROGRESS)
 
-# Route the changed nets alone with every other net held, then fill and write the level's views
+# Route the changed nets alone with every other net held, then fill and extract
 # The repaired database and its route list come from the stage above. The pin-access check and
 # the route each run in a scratch session of their own, started from the database's DEF.
 .PHONY: v2-route
-V2_ROUTE_FILES := $(addprefix $(V2_BUILD_DIR)/final.,odb def v spef gds)
+V2_ROUTED_FILES := $(addprefix $(V2_BUILD_DIR)/eco_6_routed.,odb def spef)
 
-v2-route: $(V2_ROUTE_FILES)
+v2-route: $(V2_ROUTED_FILES)
 
 # Stage inputs, judged by content
 V2_ROUTE_INPUTS := $(V2_BUILD_DIR)/eco_5_repair.odb $(V2_BUILD_DIR)/reports/eco_v2_route_nets.txt \
                    $(V2_START_DIR)/kit_update/setRC.tcl $(V2_START_DIR)/kit_update/rcx_patterns.rules \
                    $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) flow/lib/eco_v2_route.tcl flow/lib/eco_v2_route_scratch.tcl flow/lib/eco_v2_shapes.tcl flow/lib/eco_v2_procs.tcl flow/lib/eco_v2_mend.tcl \
-                   flow/lib/eco_v2_nets.py flow/lib/kit_update_extract.tcl flow/lib/stream_gds.py
+                   flow/lib/eco_v2_nets.py flow/lib/kit_update_extract.tcl
 
 $(V2_STAMPS)/route.hash: FORCE $(V2_REPAIR_FILES)
 	@mkdir -p $(@D)
 	@sha256sum $(sort $(V2_ROUTE_INPUTS)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(V2_ROUTE_FILES) &: $(V2_STAMPS)/route.hash
+$(V2_ROUTED_FILES) &: $(V2_STAMPS)/route.hash
 	@mkdir -p $(V2_BUILD_DIR)/logs
 	BUILD_DIR=$(V2_BUILD_DIR) KIT_UPDATE_DIR=$(V2_START_DIR)/kit_update \
 	    $(OPENROAD) flow/lib/eco_v2_route.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2_route.log | $(PROGRESS)
+
+# Repair setup and hold on the routed extraction by threshold-voltage swaps, and write the views
+# A twin keeps the outline, the pin shapes and the wires, so no net is routed again and the
+# routed extraction stays the timing's. The final SPEF is extracted again from the final database.
+.PHONY: v2-timing
+V2_ROUTE_FILES := $(addprefix $(V2_BUILD_DIR)/final.,odb def v spef gds)
+
+v2-timing: $(V2_ROUTE_FILES)
+
+# Stage inputs, judged by content
+V2_TIMING_INPUTS := $(V2_ROUTED_FILES) $(V2_BUILD_DIR)/reports/eco_v2_changes.rpt $(V2_START_DIR)/kit_update/setRC.tcl $(V2_START_DIR)/kit_update/rcx_patterns.rules \
+                    $(V2_START_DIR)/kit_update/banned_cells.txt $(SETUP) $(OPENROAD_LIB) $(SDC_FILES) \
+                    flow/lib/eco_v2_timing.tcl flow/lib/eco_swap.tcl flow/lib/kit_update_extract.tcl flow/lib/stream_gds.py
+
+$(V2_STAMPS)/timing.hash: FORCE $(V2_ROUTED_FILES)
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(V2_TIMING_INPUTS)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(V2_ROUTE_FILES) &: $(V2_STAMPS)/timing.hash
+	@mkdir -p $(V2_BUILD_DIR)/logs
+	BUILD_DIR=$(V2_BUILD_DIR) KIT_UPDATE_DIR=$(V2_START_DIR)/kit_update \
+	    $(OPENROAD) flow/lib/eco_v2_timing.tcl 2>&1 | tee $(V2_BUILD_DIR)/logs/eco_v2_timing.log | $(PROGRESS)
 
 # Draw the version-2 layout with the ECO's cells marked
 .PHONY: v2-picture

@@ -1,9 +1,10 @@
-# Version-2 ECO route and final views
+# Version-2 ECO route
 # The changed nets are routed with every other net held (the route), the routed wiring is joined
 # into the database and saved as eco_6_route.odb, and any markers left are mended in up to three
 # rounds (eco_v2_mend.tcl), each routing a few nets again with every other net held. With
 # V2_ROUTE_RESUME=mend in its environment the stage starts again from eco_6_route.odb and the
-# route's markers.
+# route's markers. The filled database is saved as eco_6_routed.odb with its DEF and its extraction
+# on the kit update's rules, from which the timing stage (eco_v2_timing.tcl) writes the final views.
 
 set resume_mend [expr {[info exists ::env(V2_ROUTE_RESUME)] && $::env(V2_ROUTE_RESUME) eq "mend"}]
 set stage_input $::env(BUILD_DIR)/[expr {$resume_mend ? "eco_6_route.odb" : "eco_5_repair.odb"}]
@@ -263,15 +264,14 @@ puts "eco_v2_route: [expr {[llength [$block getInsts]] - $before_fill}] fillers 
 global_connect
 check_placement -verbose -report_file_name $report_dir/eco_v2_route_placement.rpt
 
-# Write the database, DEF and netlist
+# Write the routed database and its DEF
 # Extraction drops the router's patches, so these are written first and extracted elsewhere.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [list FILLER* TAPCELL*] $build_dir/final.v
+write_db $build_dir/eco_6_routed.odb
+write_def $build_dir/eco_6_routed.def
 
 # Compare every held net's routing with the start, byte for byte in the DEF
 # A net routed again by a mend round carries that round's wiring.
-set failed [catch {exec python3 flow/lib/eco_v2_nets.py compare --start-def $route_dir/start.def --final-def $build_dir/final.def \
+set failed [catch {exec python3 flow/lib/eco_v2_nets.py compare --start-def $route_dir/start.def --final-def $build_dir/eco_6_routed.def \
     --nets $route_dir/route_nets.txt --routed-def $route_dir/routed.def {*}$mends --report $report_dir/eco_v2_route_nets_compare.rpt} comparison]
 puts $comparison
 regexp {(\d+) changed;} $comparison -> held_changed
@@ -283,28 +283,16 @@ if {$failed || ![info exists held_changed]} {
 check_antennas -report_file $report_dir/eco_v2_route_antennas.rpt
 
 # Extract the result with the kit update's rules in a session of its own and time it
-exec env EXTRACT_DB=$build_dir/final.odb EXTRACT_SPEF=$build_dir/final.spef KIT_UPDATE_DIR=$kit_update_dir \
+exec env EXTRACT_DB=$build_dir/eco_6_routed.odb EXTRACT_SPEF=$build_dir/eco_6_routed.spef KIT_UPDATE_DIR=$kit_update_dir \
     openroad -no_init -exit flow/lib/kit_update_extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/final.spef
+    read_spef -corner $corner $build_dir/eco_6_routed.spef
 }
-report_stage eco_v2_final
+report_stage eco_v2_routed
 foreach corner $corners {
     puts [format "eco_v2_route: %s setup %.1f ps, hold %.1f ps" $corner \
         [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
-
-# Stream the GDS
-set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
-set gds_files [lmap tag $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_ $tag _220121a.gds }]
-exec klayout -zz -r flow/lib/stream_gds.py \
-    -rd tech_file=$platform_dir/KLayout/asap7.lyt \
-    -rd def_file=$build_dir/final.def \
-    -rd lef_files=[join $lefs ,] \
-    -rd gds_files=[join $gds_files ,] \
-    -rd top=$design \
-    -rd allow_empty=fakeram.* \
-    -rd out_file=$build_dir/final.gds >@ stdout 2>@ stderr
 
 # Summarize the route and its mend rounds
 set lines {}
