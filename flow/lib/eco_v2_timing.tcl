@@ -123,12 +123,14 @@ if {[dict size $new_register_names] != 35} {
 }
 puts "eco_v2_timing: [dict size $new_register_names] new registers may be swapped where they capture"
 
-# Repair setup by swapping each failing path's cells to faster twins, launch side first
+# Repair setup by swapping each failing path's cells to their fastest twins, launch side first
 # The paths short after the route share their first cells (u_regs.state[0]'s decode feeds twenty
 # read_select endpoints), so a swap there repairs many endpoints at once; walking from the launch
 # side takes those first. A swap stays if it raises the endpoint's slack, keeps the endpoint's hold
 # slack at the hold margin and keeps the design's worst setup and hold slack at their floors
-# (eco_swap.tcl). A swap moves no wire, so the extraction read above stays valid.
+# (eco_swap.tcl). A swap moves no wire, so the extraction read above stays valid. Only the fastest
+# twin is tried, since each trial times the whole design again (about 8 s at two corners) and the
+# SLVT twin gained the most on every cell of a trial on r31's database that tried both.
 proc swap_paths_for_setup {margin hold_margin} {
     set kept {}
     for {set round 0} {$round < 4} {incr round} {
@@ -146,7 +148,7 @@ proc swap_paths_for_setup {margin hold_margin} {
                 set best $before
                 set best_slack $slack
                 set floors [design_floors -1e9 $hold_margin]
-                foreach twin [vt_twins $inst faster] {
+                foreach twin [lrange [vt_twins $inst faster] end end] {
                     vt_swap $inst $twin
                     set now [worst_endpoint_slack $endpoint max]
                     if {$now > $best_slack + 0.05 && [worst_endpoint_slack $endpoint min] >= $hold_margin && [design_kept $floors]} {
@@ -174,6 +176,15 @@ proc swap_paths_for_setup {margin hold_margin} {
 # tenths of a picosecond of the flow's on the kit-update level.
 set setup_margin 3.0
 set hold_margin 1.0
+# Repair slew first by swapping each violating net's driver to a faster twin (eco_swap.tcl)
+# The route left five new registers' scan-enable pins 0.2 to 0.6 ps over the 320 ps limit at SS,
+# on the tap buffer that feeds all 34 new flops (run r32).
+set step_start [clock milliseconds]
+set slew_before [dict size [slew_violators]]
+set slew_swaps [swap_for_slew $hold_margin]
+set slew_after [dict size [slew_violators]]
+puts "eco_v2_timing: $slew_swaps slew swaps, $slew_before slew pins over before and $slew_after after ([elapsed $step_start])"
+
 set step_start [clock milliseconds]
 set setup_swaps [swap_paths_for_setup $setup_margin $hold_margin]
 puts "eco_v2_timing: [llength $setup_swaps] setup swaps ([elapsed $step_start])"
@@ -185,6 +196,10 @@ puts "eco_v2_timing: $hold_swaps hold swaps ([elapsed $step_start])"
 
 # Write the swaps and the figures
 set figures_after [timing_figures]
+set slew_left [slew_violators]
+if {[dict size $slew_left]} {
+    puts "eco_v2_timing: MISS [dict size $slew_left] slew pins over after the swaps: [join [dict keys $slew_left] {, }]"
+}
 print_figures "routed:" $figures_before
 print_figures "swapped:" $figures_after
 set handle [open $report_dir/eco_v2_timing_swaps.txt w]
