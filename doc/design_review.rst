@@ -318,10 +318,11 @@ reviewed before its scripts were written (R26 to R30).
      - The ECO's count of rerouted nets (``make v2-eco-counts``), and the
        routing and drc checks of ``amrum_spf_v2``. The held route did not
        converge in runs r23 to r30 or in release 1.1 (1 marker after 64
-       iterations); with the mend it does (r31: one gate moved, 0 markers).
-       Not yet covered: the sign-off run of ``amrum_spf_v2``, which waits
-       for setup at SS (-22.0 ps in r31, ``amrum_spf_v2:slack`` in the
-       pending list).
+       iterations); with the mend it does (r31 and r32: one gate moved, 0
+       markers). The routed database missed setup at SS by 22.0 ps (r31);
+       the timing stage's threshold-voltage swaps, which move no wire, took
+       it to +3.2 ps (r32), and the sign-off run of ``amrum_spf_v2`` in r32
+       gave SIGNOFF PASS.
    * - R29
      - About 34 new flops have no clock leaf. Hung on the nearest leaf, they
        would give it about 52 sinks and pass the 60 ps clock-pin slew limit

@@ -29,9 +29,10 @@ the released levels, so a chip floorplan and its routing to the block stay
 as they are. What differs at the ports is the register map: ID reads
 0x5350_0220, and word 0x09 holds STALL_CYCLES (Amrum-SPF interface document,
 section Register port). A driver can tell the versions apart by the version
-field of ID. Version 2 is routed (run r31) but misses setup at SS by 22 ps
-and is not signed off, so its views are not delivered, and ``make handoff-v2`` will write them into
-``build/amrum_spf_v2/handoff/`` under the same file names once it is.
+field of ID. Version 2 is routed and signed off in run r32 (SIGNOFF PASS,
+setup +3.2 ps at SS on the kit update's extraction), though not yet in a
+release run, and ``make handoff-v2`` writes its views into
+``build/amrum_spf_v2/handoff/`` under the same file names.
 
 
 Views

@@ -1058,8 +1058,27 @@ sessions route them alone with every other net held, the first route's
 nets too. A marker that names no changed net, more than ten markers, or a
 gate with no free site stops the stage. The held nets' wiring is then
 compared with the start's, and each routed net's with the scratch route
-that routed it last. The stage then fills the rows, writes the final database, netlist,
-DEF and GDS, and extracts with the kit update's rules.
+that routed it last. The stage then fills the rows, writes the routed
+database and its DEF (``eco_6_routed``), and extracts them with the kit
+update's rules.
+
+``flow/lib/eco_v2_timing.tcl`` (``make v2-timing``) repairs what the route
+leaves short on that extraction. The repair on the global route's estimate
+cannot see the coupling of the new wires and the routed loads of released
+nets: in run r31 the routed database missed setup at SS by 22.0 ps on the
+register unit's released paths from ``u_regs.state[0]`` and by 19.8 ps on
+the new counter's saturation paths. The stage repairs by threshold-voltage
+swaps alone. A twin keeps the outline, the pin shapes and the wires, so no
+cell moves, no net is routed again and the routed extraction stays the
+timing's. Each endpoint below 3 ps of setup has its worst path, over every
+path group, walked from the launch side, so that a cell shared by many
+failing paths is tried first; the launch register is left out, and a new
+register is tried last where it captures. A swap stays if it raises the
+endpoint's slack, keeps the endpoint's hold slack at 1 ps and keeps the
+design's worst setup and hold slack at their floors. Hold misses left then
+take slower twins. The stage lists its swaps, saves ``eco_7_timing.odb``,
+writes the final database, netlist, DEF and GDS, and extracts the final
+database again with the kit update's rules.
 
 ``signoff/amrum_spf_v2.toml`` includes the version-2 limits, gives every
 corner the kit update's extraction rules, and names the kit-update level's

@@ -7,8 +7,8 @@ setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
 placement estimates. A dash means the stage was not reached.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``; the one committed
-holds r21's whole runs of both levels, ``amrum_spf`` and ``amrum_spf_eco``, in
-rows of their names.
+holds r21's whole runs of both levels, ``amrum_spf`` and ``amrum_spf_eco``, and
+r32's whole run of ``amrum_spf_v2``, in rows of their names.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +353,13 @@ rows of their names.
      - 0 router markers after the mend (1 after the route)
      - \-
      - :doc:`r31_v2_route_mend`
+   * - r32
+     - 6157e4f, 24c83ff, 708bb05
+     - version 2 on release 1.1's repaired database: route and mend as r31, then the timing stage's 20 threshold-voltage swaps on the routed database; whole sign-off of the level with the project's checks
+     - +3.2 (routed, kit update's extraction)
+     - 0
+     - +1.7 (FF)
+     - \-
+     - 0 router markers after the mend; deck passes (sign-off)
+     - \-
+     - :doc:`r32_v2_timing_swaps`

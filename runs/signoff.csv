@@ -35,3 +35,21 @@ amrum_spf_eco,setup_slack_ns,0.007243
 amrum_spf_eco,synth_cells,40415
 amrum_spf_eco,timed_endpoints,62693
 amrum_spf_eco,wire_length_um,519968
+amrum_spf_v2,bench_scan_bytes_per_cycle,8
+amrum_spf_v2,bench_workload_end_ns,20675.2
+amrum_spf_v2,bench_workload_start_ns,18799
+amrum_spf_v2,cell_area_um2,8516.91
+amrum_spf_v2,core_area_um2,63123.8
+amrum_spf_v2,die_area_um2,65449.6
+amrum_spf_v2,excepted_endpoints,7598
+amrum_spf_v2,exceptions,14
+amrum_spf_v2,hold_slack_ns,0.001667
+amrum_spf_v2,max_delays_ns,0.909
+amrum_spf_v2,multicycles,4
+amrum_spf_v2,period_ns,0.909
+amrum_spf_v2,power_mw,120.515
+amrum_spf_v2,scan_gbps,70.407
+amrum_spf_v2,setup_slack_ns,0.003202
+amrum_spf_v2,synth_cells,40628
+amrum_spf_v2,timed_endpoints,62833
+amrum_spf_v2,wire_length_um,527196

@@ -28,8 +28,8 @@ functional ECO on the released layout of `amrum_spf_eco`. Only SIGNOFF PASS
 from the `signoff` command counts as signed off.
 
 **Status: release 1.1 at commit 7524c74; `amrum_spf` and `amrum_spf_eco`
-signed off under the release bars, version 2 (`amrum_spf_v2`) not signed
-off.** The release run, `make signoff RELEASE=1` in a clean clone of 7524c74
+signed off under the release bars. Version 2 (`amrum_spf_v2`) signed off
+outside a release run (r32, commit 708bb05, SIGNOFF PASS).** The release run, `make signoff RELEASE=1` in a clean clone of 7524c74
 beside the locked limits, with an empty build folder and nothing else on the
 machine, built every stage of all three levels from synthesis, with no step
 outside make, in 4 h 13 min. It gave **SIGNOFF PASS amrum_spf** (29 checks
@@ -45,29 +45,28 @@ error that says so. `runs/release_1_1.rst` gives what was run and what was
 not; `runs/release_1_0.rst` is release 1.0's record. The RTL of the first
 two levels is frozen at commit ee49c7a.
 
-**Version 2 is not signed off.** Its RTL, testbench, model and case changes
-are patches under `eco/`, and its bench passes on the patched copies (10
-runs; mutants 29 of 30 and 18 of 20 caught, coverage 100% of lines and
-99.5% of branches). The ECO script carries it into the kit-update level's
-routed database (482 instances added and 87 removed of 42,567, 1.34%; clock
-insertion and skew as released). After the route of its 707 changed nets
-with every other net held missed in seven attempts (r23 to r30 and release
-1.1, best one marker), a mend round now moves the ECO gates at the markers
-left and routes their nets again (commit 1854df0). Run r31 so gave version
-2 its first routed database: 0 markers, no held net changed. It misses setup
-at SS by 22.0 ps on the kit update's extraction (TNS -389.9 ps; the repair
-on the global route's estimate had read +7.2 ps), on released paths of the
-register unit from `u_regs.state[0]` to `u_regs.read_select[*]` that a new
-load, a later launch clock and the new wires' coupling slowed by 37.6 ps.
-No repair after the route exists yet. The item stands in `signoff/pending`
-(`amrum_spf_v2:slack`). The level has no sign-off run, no rows in
-`runs/signoff.csv` and no hand-off views. The records `runs/r22_v2_eco.rst`
-to `runs/r31_v2_route_mend.rst` give what ran and what did not. A rebuild of
-the released levels on another machine (r24) routed the first level in five
-iterations instead of seven, with the kit-update level's setup at SS of
-+16.5 ps instead of +7.2 ps; the next rebuilds (r26, release 1.1) repeated
-release 1.0's route and figures, and the cause of r24's difference is not
-known.
+**Version 2 (`amrum_spf_v2`): signed off in run r32 (SIGNOFF PASS), not yet in a release run.**** Its RTL, testbench, model and
+case changes are patches under `eco/`, and its bench passes on the patched
+copies (10 runs; mutants 29 of 30 and 18 of 20 caught, coverage 100% of
+lines and 99.5% of branches). The ECO script carries it into the kit-update
+level's routed database (482 instances added, 87 removed and 1 resized of
+42,567, 1.34%; clock insertion and skew as released). The route of its 707
+changed nets with every other net held ends after 20 iterations, and a mend
+round moves the ECO gates at the markers left and routes their nets again
+(0 markers, no held net changed). The routed database missed setup at SS by
+22.0 ps on the kit update's extraction (r31), so a timing stage now swaps
+threshold-voltage twins on the routed database, which moves no cell and no
+wire: one released inverter, 18 new gates and one new register (r32). Setup
+is then +3.2 ps at SS and hold +1.7 ps at FF. Run r32 (commits 6157e4f to
+708bb05) built the level by make from release 1.1's repaired database and
+signed it off with the project's checks beside; the level has not yet been
+through a release run from an empty build folder. The records
+`runs/r22_v2_eco.rst` to `runs/r32_v2_timing_swaps.rst` give what ran and
+what did not. A rebuild of the released levels on another machine (r24)
+routed the first level in five iterations instead of seven, with the
+kit-update level's setup at SS of +16.5 ps instead of +7.2 ps; the next
+rebuilds (r26, release 1.1) repeated release 1.0's route and figures, and the
+cause of r24's difference is not known.
 
 ## Targets and results
 
@@ -107,25 +106,26 @@ own target for the kit update, not a limit.
 | Reset simulation, four-state | no unknown control output | pass | RTL as frozen |
 
 Version 2 (`amrum_spf_v2`) has the limits of `amrum_spf_eco`. Its figures
-come from release 1.1's run up to the repair (commit 7524c74), run r31's
-route and mend on that database (commit 1854df0), and its bench checks. No
-sign-off run of it has been made.
+come from release 1.1's run up to the repair (commit 7524c74), then run r32's
+route, mend and timing stages on that database (commits 6157e4f and 24c83ff)
+and its sign-off run with the project's checks (commit 708bb05).
 
-| Target | Limit or plan target | `amrum_spf_v2` (release 1.1 and r31) |
+| Target | Limit or plan target | `amrum_spf_v2` (r32) |
 |---|---|---|
 | ID and STALL_CYCLES | as the interface document | bench passes on the patched RTL (10 runs) |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 18 of 20 (the release's three survivors; 19 more mutants of the new logic, made by hand, all caught) |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches |
-| Size of the change | under 2% of 42,567 instances | 482 added, 87 removed, 0 resized (1.34%) |
+| Size of the change | under 2% of 42,567 instances | 482 added, 87 removed, 1 resized (1.34%) |
 | Banned instances | 0 | 0 |
-| Core clock, kit update's RC, before any route | insertion <= 350 ps, skew <= 80 ps, clock-pin slew <= 60 ps at TT | insertion 336.1 / 254.5 / 214.9 ps, skew 68.4 / 39.0 / 28.6 ps at SS / TT / FF, slew 47.0 ps at TT (estimates for the changed nets) |
+| Core clock, kit update's extraction | insertion <= 350 ps, skew <= 80 ps, clock-pin slew <= 60 ps at TT | insertion 336.1 / 254.6 / 220.8 ps, skew 65.7 / 35.7 / 34.5 ps at SS / TT / FF, slew 47.0 ps at TT |
 | New clock leaves | at most 20 sinks within 24 um | 17, 17 and 1 flops, 11.6, 15.5 and 0 um wide |
-| Setup at SS | WNS >= 0 | -22.0 ps routed, on the kit update's extraction (TNS -389.9 ps; pending); +7.2 ps on the global route's estimate |
-| Hold | >= 0 | +13.5 ps at SS, +1.7 ps at FF routed |
-| Scan shift through every chain | all 8 | all 8 on r22's repaired netlist with the new listing; not run on r31's final database |
+| Setup at SS | WNS >= 0 | +3.2 ps routed, on the kit update's extraction (TNS 0); -22.0 ps before the timing stage's 20 swaps |
+| Hold | >= 0 | +13.5 ps at SS, +1.7 ps at FF |
+| SLVT share | <= 25% | 8.2% (3,542 of 42,952) |
+| Scan shift through every chain | all 8 | all 8 on the final database with the new listing |
 | Nets rerouted | only those of new or changed cells | the 707 changed nets alone (7 of them routed again by the mend); 44,086 held nets unchanged byte for byte |
 | Detailed routing | no marker | 0 markers after one mend round (1 after the route's 20 iterations) |
-| Whole sign-off | SIGNOFF PASS | not run (setup missed) |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (r32, commit 708bb05): 29 checks passed; antenna, rebuilt, levels, faults and record not applicable (the record's 18 figures written to `runs/signoff.csv`) |
 
 GROUPS is 32, the largest setting, which synthesizes to about 40,400 cells.
 
@@ -186,7 +186,7 @@ counts as signed off.
 | `make eco-kit` | The kit-update ECO on the final database, in `build/amrum_spf_eco/`: extraction with the update's rules, banned cells swapped, slew, hold and setup repaired, new cells placed and routed only where swaps leave a miss |
 | `make eco-counts`, `make eco-clock-report`, `make eco-scan-sim` | The ECO's added, removed, resized and banned instances against the frozen database (fails at 15%); its clock report on the update's extraction; a shift through every chain of its database |
 | `make v2-sources`, `make v2-synth` | Version 2's patched copies of the RTL, bench, model and cases with its design description, in `build/amrum_spf_v2/src/`; the patched RTL synthesized once as the ECO's reference |
-| `make v2-repair`, `make v2-route` | The version-2 ECO on the kit-update level's final database: cones copied, scan, clock leaves, placement and repair on the global route; then the route of the changed nets and the final views |
+| `make v2-repair`, `make v2-route`, `make v2-timing` | The version-2 ECO on the kit-update level's final database: cones copied, scan, clock leaves, placement and repair on the global route; then the route of the changed nets; then threshold-voltage swaps on the routed extraction and the final views |
 | `make signoff-v2`, `make handoff-v2` | Version 2's whole sign-off run and hand-off views |
 | `make v2-eco-counts`, `make v2-clock-report`, `make v2-scan-sim`, `make v2-cell-report`, `make v2-reset-sim` | Version 2's own checks: changed and banned instances and rerouted nets against the start, clock figures, a shift through every chain with the new listing, cell counts, and the reset simulation of the patched RTL |
 | `make clock-report` | Core clock insertion, skew and clock-pin slew at SS, TT and FF, each beside its limit and the guard band |
