@@ -1,7 +1,7 @@
 diff -ru a/rtl/amrum_spf.sv b/rtl/amrum_spf.sv
 --- a/rtl/amrum_spf.sv
 +++ b/rtl/amrum_spf.sv
-@@ -76,6 +76,8 @@
+@@ -85,6 +85,8 @@
    logic        in_ready_core;
    logic        beat_take;
    logic        protocol_error;
@@ -10,7 +10,7 @@ diff -ru a/rtl/amrum_spf.sv b/rtl/amrum_spf.sv
    logic [7:0]  lane_read;
    logic [63:0] lane_bytes;
    logic        capture_valid;
-@@ -102,8 +104,10 @@
+@@ -111,8 +113,10 @@
      .in_sop         (in_sop),
      .in_eop         (in_eop),
      .in_ctx         (in_ctx),
@@ -21,7 +21,7 @@ diff -ru a/rtl/amrum_spf.sv b/rtl/amrum_spf.sv
      .lane_read      (lane_read),
      .lane_bytes     (lane_bytes),
      .beat_valid     (capture_valid),
-@@ -218,7 +222,6 @@
+@@ -227,7 +231,6 @@
    );
  
    // Candidate queue
@@ -29,7 +29,7 @@ diff -ru a/rtl/amrum_spf.sv b/rtl/amrum_spf.sv
    logic                count_valid;
    logic [8:0]          count_value;
    logic                count_sop;
-@@ -431,6 +434,7 @@
+@@ -440,6 +443,7 @@
      .enable            (enable),
      .idle              (idle),
      .protocol_error    (protocol_error),

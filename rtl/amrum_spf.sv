@@ -38,37 +38,46 @@ module amrum_spf #(
   logic core_rst_n;
   logic reg_rst_n;
 
+  logic core_first_stage_n;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic reg_first_stage_n;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   spf_reset_sync u_core_reset_sync (
-    .clk       (clk_core),
-    .rst_pin_n (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_rst_n)
+    .clk           (clk_core),
+    .rst_pin_n     (rst_core_n),
+    .scan_mode     (scan_mode),
+    .first_stage_n (core_first_stage_n),
+    .rst_n         (core_rst_n)
   );
 
   spf_reset_sync u_reg_reset_sync (
-    .clk       (clk_reg),
-    .rst_pin_n (rst_reg_n),
-    .scan_mode (scan_mode),
-    .rst_n     (reg_rst_n)
+    .clk           (clk_reg),
+    .rst_pin_n     (rst_reg_n),
+    .scan_mode     (scan_mode),
+    .first_stage_n (reg_first_stage_n),
+    .rst_n         (reg_rst_n)
   );
 
-  // Give the stream and hit ports their own core reset synchronizers
-  // Each copy sits beside its pins instead of at the root of the core reset tree. A copy may release one edge apart from u_core_reset_sync, which is harmless because in_ready_q and hit_valid_q stay low for many cycles after release.
+  // Give the stream and hit ports their own copies of the core reset
+  // Each copy is a second stage of u_core_reset_sync, fed from its first stage, so that it can stand beside its pins and the port gate does not hang on the root of the core reset tree. In functional mode the rst_core_n pin reaches only u_core_reset_sync's first stage, so the copies and core_rst_n assert and release at the same edge.
   logic in_rst_n;
   logic hit_rst_n;
 
-  spf_reset_sync u_in_reset_sync (
-    .clk       (clk_core),
-    .rst_pin_n (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n     (in_rst_n)
+  spf_reset_copy u_in_reset_sync (
+    .clk           (clk_core),
+    .first_stage_n (core_first_stage_n),
+    .rst_pin_n     (rst_core_n),
+    .scan_mode     (scan_mode),
+    .rst_n         (in_rst_n)
   );
 
-  spf_reset_sync u_hit_reset_sync (
-    .clk       (clk_core),
-    .rst_pin_n (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_n     (hit_rst_n)
+  spf_reset_copy u_hit_reset_sync (
+    .clk           (clk_core),
+    .first_stage_n (core_first_stage_n),
+    .rst_pin_n     (rst_core_n),
+    .scan_mode     (scan_mode),
+    .rst_n         (hit_rst_n)
   );
 
   // Stream input
