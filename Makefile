@@ -17,7 +17,7 @@ SETUP      := flow/$(DESIGN)/setup.tcl
 OPENROAD_LIB := flow/lib/load.tcl flow/lib/checks.tcl flow/lib/reports.tcl
 SDC_FILES  := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn global_place place ci ci-bench ci-flow ci-layout ci-early signoff signoff-run signoff-run-then-v2 clean-flow FORCE
+.PHONY: all synth floorplan pdn global_place place ci ci-bench ci-flow ci-layout ci-early ci-reset-skew signoff signoff-run signoff-run-then-v2 clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -93,7 +93,12 @@ CI_SIGNOFF_DIR := build/signoff_ci
 CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_JOBS ?= 2
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-bench ci-layout
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-bench ci-layout ci-reset-skew
+
+# The reset skew test of both versions' RTL, about a minute each
+ci-reset-skew:
+	$(MAKE) --no-print-directory reset-skew-sim
+	$(MAKE) --no-print-directory v2-reset-skew-sim
 
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory -j 2 ci-early ci-early-eco

@@ -265,7 +265,7 @@ diff -ru a/tb/amrum_spf_tb.sv b/tb/amrum_spf_tb.sv
      if (!$value$plusargs("test=%s", test_name)) begin
        $display("ERROR: no +test given");
        $display("BENCH FAIL");
-@@ -418,6 +426,81 @@
+@@ -458,6 +466,81 @@
      end
    end
  
@@ -347,7 +347,7 @@ diff -ru a/tb/amrum_spf_tb.sv b/tb/amrum_spf_tb.sv
    // hit monitor
    int unsigned hit_index;
    int unsigned hit_ready_mode;
-@@ -507,6 +590,8 @@
+@@ -547,6 +630,8 @@
      logic [31:0] expect_value;
      logic [31:0] expect_mask;
      logic check;
@@ -356,7 +356,7 @@ diff -ru a/tb/amrum_spf_tb.sv b/tb/amrum_spf_tb.sv
    } request_t;
  
    request_t request_queue [$];
-@@ -523,6 +608,7 @@
+@@ -563,6 +648,7 @@
    int unsigned last_ack_edge;
    logic access_back_to_back;
    logic access_command;
@@ -364,7 +364,7 @@ diff -ru a/tb/amrum_spf_tb.sv b/tb/amrum_spf_tb.sv
  
    initial begin
      reg_req = 1'b0;
-@@ -542,6 +628,7 @@
+@@ -582,6 +668,7 @@
      last_ack_edge = 0;
      access_back_to_back = 1'b0;
      access_command = 1'b0;
@@ -372,7 +372,7 @@ diff -ru a/tb/amrum_spf_tb.sv b/tb/amrum_spf_tb.sv
    end
  
    always @(posedge clk_reg) begin
-@@ -581,6 +668,12 @@
+@@ -621,6 +708,12 @@
            fail($sformatf("read of 0x%02h returned %08h, expected %08h (mask %08h)", request_active.addr,
                           reg_rdata, request_active.expect_value, request_active.expect_mask));
          end
@@ -385,7 +385,7 @@ diff -ru a/tb/amrum_spf_tb.sv b/tb/amrum_spf_tb.sv
          register_busy = 1'b0;
          requests_done = requests_done + 1;
          finished_now = 1'b1;
-@@ -614,6 +707,7 @@
+@@ -654,6 +747,7 @@
      end
      if (rst_reg_n && register_cut) begin
        $display("[%0.3f ns] access to 0x%02h cut by rst_reg_n", $realtime, request_active.addr);
@@ -393,7 +393,7 @@ diff -ru a/tb/amrum_spf_tb.sv b/tb/amrum_spf_tb.sv
        register_cut = 1'b0;
        register_busy = 1'b0;
        requests_done = requests_done + 1;
-@@ -627,6 +721,7 @@
+@@ -667,6 +761,7 @@
        access_start_edge = reg_edges;
        access_back_to_back = finished_now;
        access_command = next.we && next.addr == 8'h08;
@@ -401,7 +401,7 @@ diff -ru a/tb/amrum_spf_tb.sv b/tb/amrum_spf_tb.sv
        reg_req <= 1'b1;
        reg_we <= next.we;
        reg_addr <= next.addr;
-@@ -648,10 +743,76 @@
+@@ -688,10 +783,76 @@
      request.expect_value = expect_value;
      request.expect_mask = expect_mask;
      request.check = check;
@@ -478,7 +478,7 @@ diff -ru a/tb/amrum_spf_tb.sv b/tb/amrum_spf_tb.sv
    task automatic wait_registers();
      int unsigned cycles;
      cycles = 0;
-@@ -716,10 +877,10 @@
+@@ -756,10 +917,10 @@
  
      #(0.0005);
      if ($test$plusargs("seed=")) begin
@@ -491,7 +491,7 @@ diff -ru a/tb/amrum_spf_tb.sv b/tb/amrum_spf_tb.sv
      end
      $display("[%0.3f ns] run %s, clk_core %0.3f ns, vectors %s.*", $realtime, test_name, period_ns, prefix);
      for (int i = 0; i < PROGRAM_DEPTH; i++) begin
-@@ -904,6 +1065,13 @@
+@@ -944,6 +1105,13 @@
            end
          end
  

@@ -203,6 +203,7 @@ module amrum_spf_tb;
   logic reg_sync_second;
   logic core_running;
   logic reg_running;
+  logic core_pin_sampled;
 
   initial begin
     core_sync_first = 1'b0;
@@ -212,7 +213,7 @@ module amrum_spf_tb;
   end
 
   always @(posedge clk_core) begin
-    core_sync_first <= rst_core_n;
+    core_sync_first <= core_pin_sampled;
     core_sync_second <= core_sync_first;
   end
 
@@ -223,6 +224,45 @@ module amrum_spf_tb;
 
   assign core_running = scan_mode ? rst_core_n : core_sync_second;
   assign reg_running = scan_mode ? rst_reg_n : reg_sync_second;
+
+  // Reset skew test (compiled with RESET_SKEW, for RTL runs only, since it names the design's signals)
+  // scripts/reset_sim --skew makes RTL copies in which one rst_core_n synchronizer instance
+  // samples the pin through one more clk_core flop, as its wire or a late-resolving first stage can
+  // make it, and runs the core reset cases on each. With +late_sync=core the model above takes the
+  // pin through the same flop, since the documented edge moves with the core logic. At every edge,
+  // a beat or record changes hands at a port exactly when the logic behind it takes it.
+`ifdef RESET_SKEW
+  logic late_pin;
+  logic late_core;
+
+  always @(posedge clk_core) begin
+    late_pin <= rst_core_n;
+  end
+
+  assign core_pin_sampled = late_core ? late_pin : rst_core_n;
+
+  initial begin
+    late_pin = 1'b0;
+    late_core = $test$plusargs("late_sync=core") != 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (checks_on && in_valid && in_ready && !dut.in_ready_core) begin
+      fail("in_ready is 1 at the pin while the stream stage does not take the beat offered");
+    end
+    if (checks_on && in_valid && !in_ready && dut.in_ready_core) begin
+      fail("in_ready is 0 at the pin while the stream stage takes the beat offered");
+    end
+    if (checks_on && hit_valid && hit_ready && !(dut.hit_valid_q && dut.core_rst_n)) begin
+      fail($sformatf("record %016h: hit_valid is 1 at the pin while the hit queue gives no record", hit_data));
+    end
+    if (checks_on && !hit_valid && hit_ready && dut.hit_valid_q && dut.core_rst_n) begin
+      fail($sformatf("record %016h: hit_valid is 0 at the pin while the hit queue gives it", hit_data));
+    end
+  end
+`else
+  assign core_pin_sampled = rst_core_n;
+`endif
 
   // note the time of every clock edge and reset pin change
   realtime core_edge_ns;

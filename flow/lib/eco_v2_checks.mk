@@ -1,6 +1,6 @@
 # Amrum-SPF version 2, the project's own checks
 
-.PHONY: v2-eco-counts v2-clock-report v2-scan-sim v2-cell-report v2-reset-sim
+.PHONY: v2-eco-counts v2-clock-report v2-scan-sim v2-cell-report v2-reset-sim v2-reset-skew-sim
 
 # Name the inputs under check
 # Another database, listing or RTL copy can be named, for example a bad input, with its reports
@@ -94,5 +94,17 @@ v2-reset-sim: $(V2_DESIGN)
 	if [ "$$replaced" -ne $(words $(RTL_FILES)) ]; then echo "v2-reset-sim: FAIL"; exit 1; fi; \
 	echo "v2-reset-sim: PASS"
 
+# Run the patched bench's core reset cases with each synchronizer of rst_core_n a clk_core edge late
+# Like v2-reset-sim, it runs from the patched copy and takes every RTL file from the RTL folder.
+v2-reset-skew-sim: $(V2_DESIGN)
+	@mkdir -p $(V2_CHECK_DIR)/logs
+	@test -d $(V2_CHECK_RTL_DIR) || { echo "v2-reset-skew-sim: FAIL no RTL folder $(V2_CHECK_RTL_DIR)"; exit 1; }
+	$(V2_SOURCE_DIR)/scripts/reset_sim --skew --rtl-dir $(abspath $(V2_CHECK_RTL_DIR)) --work $(abspath $(V2_CHECK_DIR))/reset_skew 2>&1 \
+	    | tee $(V2_CHECK_DIR)/logs/reset_skew.log
+	@replaced=$$(grep -c '^reset_sim: .* using ' $(V2_CHECK_DIR)/logs/reset_skew.log); \
+	echo "v2-reset-skew-sim: $$replaced of $(words $(RTL_FILES)) RTL files taken from $(V2_CHECK_RTL_DIR)"; \
+	if [ "$$replaced" -ne $(words $(RTL_FILES)) ]; then echo "v2-reset-skew-sim: FAIL"; exit 1; fi; \
+	echo "v2-reset-skew-sim: PASS"
+
 # make signoff runs these beside the level's sign-off
-V2_PROJECT_CHECKS := v2-eco-counts v2-clock-report v2-scan-sim v2-cell-report v2-reset-sim
+V2_PROJECT_CHECKS := v2-eco-counts v2-clock-report v2-scan-sim v2-cell-report v2-reset-sim v2-reset-skew-sim
