@@ -49,10 +49,13 @@ reviewed before its scripts were written (R26 to R30).
        later synchronized as well, R12).
        ``in_ready``, ``hit_valid`` and ``reg_ack`` gated by a synchronizer
        output of their own domain (``in_ready`` and ``hit_valid`` each by a
-       copy beside its pins). No ``reg_ack`` during core reset, and no new
-       request until the core's acknowledge has fallen. No read side effects.
+       copy beside its pins, a second stage fed from the core synchronizer's
+       first stage, so that the pin is sampled once). No ``reg_ack`` once the
+       register port sees the
+       core reset, and no new request until the core's acknowledge has
+       fallen. No read side effects.
      - ``+test=core_reset +seed=1``, ``+test=core_reset +seed=2``,
-       ``+test=reg_reset``, ``make reset-sim``
+       ``+test=reg_reset``, ``make reset-sim``, ``make reset-skew-sim``
    * - R4
      - The table row draws about 76 mW in 27,000 um2. With alternating bumps
        on a 50 um array, each rail had one bump per 5,000 um2 and the drop

@@ -180,12 +180,15 @@ Ports
      - Scan chain outputs
 
 ``in_ready``, ``hit_valid``, ``hit_data``, ``reg_ack`` and ``reg_rdata`` come
-from registers. ``in_ready`` and ``hit_valid`` are each gated by a reset
-synchronizer of ``rst_core_n`` placed beside their pins, and ``reg_ack`` by
+from registers. ``in_ready`` and ``hit_valid`` are each gated by a copy of
+the ``rst_core_n`` synchronizer placed beside their pins, and ``reg_ack`` by
 the synchronizer of ``rst_reg_n``, so no transfer completes while the reset
-of its domain is in effect. The synchronizers change only on an edge of their
-clock, so these outputs change only after a rising edge of their clock, as
-any other registered output, however the reset pins move.
+of its domain is in effect. Each copy takes the pin from the core
+synchronizer's own first stage, so the gates and the core logic go into and
+out of reset at the same edge, whatever the phase of the pin. The
+synchronizers change only on an edge of their clock, so these outputs change
+only after a rising edge of their clock, as any other registered output,
+however the reset pins move.
 
 The port timing is given at the slow corner, relative to the mean arrival of
 the port's clock at the block's registers. The minimum delay is 0 for every
@@ -412,7 +415,7 @@ In version 1, address 0x09 is unused in this way.
    * - 0x18 to 0x1F
      - ROW_RESULT
      - RO
-     - none (unknown)
+     - 0x0
      - 1
      - Row returned by the last read command, word 0 to 7
 
@@ -494,6 +497,9 @@ counted as one.
 * FLOOD is set, and FLOOD_CONTEXT takes the unit's context, in the update in
   which the running count becomes greater than FLOOD_LIMIT. A unit sets FLOOD
   at most once. At the reset value of FLOOD_LIMIT, FLOOD is never set.
+* After a FLOOD_LIMIT write, the next update of a unit that has not set FLOOD
+  sets it when the running count is then above the limit, even for a beat
+  without candidates.
 
 The counters are updated a few cycles after the beat is accepted. They are
 exact when STATUS.IDLE reads 1, and you should read them then.
@@ -561,30 +567,40 @@ or unit.
      - Closes the open unit and opens the new one. The new unit's windows take
        no byte from the old unit.
    * - Beat with no unit open and no ``in_sop``
-     - Accepted and dropped. It gives no candidate or record, is not counted
-       and sets PROTOCOL_ERROR.
+     - Accepted and dropped at the input, so it never holds STATUS.IDLE at 0.
+       It gives no candidate or record, is not counted, and sets
+       PROTOCOL_ERROR at the next ``clk_core`` edge.
    * - Bank 0 and bank 1 members hit for the same candidate and k
      - Both records are kept, bank 0 first. The hit port gives one record a
        cycle.
    * - CTRL.ENABLE cleared while beats are inside
      - ``in_ready`` falls, the beats inside finish, the open unit stays open.
    * - CTRL.ENABLE set while a beat waits (version 2)
-     - ``in_ready`` rises one cycle after ENABLE, so STALL_CYCLES counts
-       exactly one cycle, the one in which ENABLE is set and ``in_ready`` is
-       still low.
+     - ``in_ready`` rises one cycle after ENABLE when the candidate queue has
+       room, so STALL_CYCLES counts exactly one cycle, the one in which
+       ENABLE is set and ``in_ready`` is still low. Otherwise it counts every
+       cycle until ``in_ready`` rises.
    * - ``rst_core_n`` asserted while cycles are counted (version 2)
      - STALL_CYCLES is cleared at the edge at which the reset takes effect,
        and waiting cycles not yet added are lost. After the release it stays
        0, even while a beat waits, until you set ENABLE again.
    * - Register access while ``rst_core_n`` is asserted
-     - No ``reg_ack`` while the core is in reset. The access is carried out
-       after the core reset releases. A write is applied after the reset, and
-       a read returns the value after reset.
+     - An access that the core carried out before the reset took effect can
+       still be acknowledged up to the second ``clk_reg`` edge after it (the
+       third when the synchronizer samples late). Its read data are from
+       before the reset, and a write acknowledged so is cleared by the reset.
+       An access that starts after the pin falls gets no ``reg_ack`` while
+       the core is in reset and is carried out after the core reset
+       releases: a write is applied after the reset, and a read returns the
+       value after reset.
    * - Register access while ``rst_reg_n`` is asserted
      - The port ignores ``reg_req`` and keeps ``reg_ack`` low. An access
        that the core had already taken is completed there without an
-       acknowledge. You repeat any access that was not acknowledged, which
-       is harmless because no register has a read side effect.
+       acknowledge. You repeat any access that was not acknowledged. A
+       repeated read is harmless, because no register has a read side
+       effect. A repeated write to STATUS, MAX_UNIT_CANDIDATES or
+       STALL_CYCLES (version 2) can clear a flag set, or drop counts made,
+       since the first try.
 
 
 Resets
@@ -594,7 +610,9 @@ A reset pin may fall and rise at any time. Both edges pass through a
 two-stage synchronizer of the pin's clock, so a reset takes effect just
 after the second rising edge of that clock after the pin falls (the third,
 when the first stage samples the fall late) and ends just after the second
-rising edge after the pin rises. Transfers on the ports of that domain
+rising edge after the pin rises. The pin is sampled once: the port gates and
+the logic behind them take the reset from the same first stage, at the same
+edge. Transfers on the ports of that domain
 complete normally up to and including the edge at which the reset takes
 effect, and none completes at a later edge while it is in effect. The logic
 of the domain is reset synchronously from the next edge on. ``in_ready``,

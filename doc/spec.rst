@@ -193,9 +193,12 @@ module ``amrum_spf``.
      - inside ``spf_reg_port`` and ``spf_regs``
      - Two-flop synchronizer
    * - ``spf_reset_sync``
-     - ``u_core_reset_sync``, ``u_in_reset_sync``, ``u_hit_reset_sync``,
-       ``u_reg_reset_sync``
+     - ``u_core_reset_sync``, ``u_reg_reset_sync``
      - Reset synchronizer, both edges synchronized
+   * - ``spf_reset_copy``
+     - ``u_in_reset_sync``, ``u_hit_reset_sync``
+     - Port copy of the core reset: a second stage fed from the first stage
+       of ``u_core_reset_sync``
    * - ``spf_clock_gate``
      - ``u_gate``, ``u_*_gate`` in each unit
      - Wrapper of ``ICGx1_ASAP7_75t_R``
@@ -363,20 +366,37 @@ synchronizer and two edges of ``clk_reg`` for the register port's
 ``spf_sync`` of the core reset, so the port always sees a core reset and
 never takes ``core_rdata`` from an access that the core carries out again.
 
-``rst_core_n`` drives three synchronizers on ``clk_core``.
-``u_core_reset_sync`` resets the core logic. ``u_in_reset_sync`` and
-``u_hit_reset_sync`` each drive only the AND in front of ``in_ready`` or
-``hit_valid``, so each is placed beside its pins and the port gate does not
-hang on the root of the core reset tree. The copies may release one edge
-apart from ``u_core_reset_sync``. That is harmless, because after a core reset
-``in_ready`` stays low until CTRL.ENABLE is written again and ``hit_valid``
-stays low until a record arrives, each many cycles later.
+``rst_core_n`` drives one synchronizer on ``clk_core``,
+``u_core_reset_sync``, which resets the core logic. Its first stage also feeds
+two more second stages, the port copies ``u_in_reset_sync`` and
+``u_hit_reset_sync`` (``spf_reset_copy``). Each drives only the AND in front
+of ``in_ready`` or ``hit_valid``, so it can stand beside its pins and the port
+gate does not hang on the root of the core reset tree. In functional mode the
+pin reaches no other flop, and the three second stages sample one clocked
+signal at the same edge. The port gates and ``core_rst_n`` therefore assert
+and release at the same edge, whatever the phase of the pin and its wire
+delays: no beat or record completes at a port at a later edge than the logic
+behind it could take it, and the logic takes none that its port did not show.
+A first stage that resolves late moves all three together. The wires from the
+first stage to the copies are ordinary ``clk_core`` paths, timed by static
+timing.
+
+The reset skew test (``make reset-skew-sim``) holds this. It makes RTL copies
+in which one synchronizer instance of ``rst_core_n`` takes the pin through one
+more ``clk_core`` flop, as its wire or a late-resolving first stage could make
+it, and runs the testbench's core reset cases on each. At every edge it checks
+that a beat or record changes hands at a port exactly when the stream stage or
+the hit queue takes or gives it, besides the testbench's own checks.
 
 Only control state (valid bits, pointers, counters, configuration) is reset,
 synchronously, from the synchronizer output. Datapath registers have no reset.
 The core's reset state reaches ``spf_reg_port`` through a ``spf_sync``. The
-port gives no ``reg_ack`` while the core is in reset and carries out the held
-access after the core's reset releases. After ``rst_reg_n``, the port starts
+port gives no ``reg_ack`` while it sees the core in reset, from the second
+``clk_reg`` edge after the reset takes effect (the third when the
+synchronizer samples late), and carries out the held access after the core's
+reset releases. Until then it can still acknowledge an access that the core
+carried out before the reset took effect, with read data from before the
+reset; a write acknowledged so is cleared by the reset. After ``rst_reg_n``, the port starts
 no request until the core's acknowledge of the access it held has fallen. A
 stale acknowledge can thus never answer a new request.
 
@@ -390,8 +410,8 @@ Mode             Settings
                  = 1 by case analysis, both clocks at the scan shift period
 ===============  ==========================================================
 
-``scan_mode`` bypasses all four reset synchronizers, and the reset pins then
-control their domains directly. Clock gates take ``scan_en`` as their test
+``scan_mode`` bypasses both reset synchronizers and the two port copies, and
+the reset pins then control their domains directly. Clock gates take ``scan_en`` as their test
 enable.
 
 
@@ -1113,6 +1133,13 @@ it runs.
    * - ``scripts/reset_sim`` (``make reset-sim``)
      - Runs the RTL in Icarus from unknown flops and fails if ``in_ready``,
        ``hit_valid``, ``reg_ack`` or ``scan_out`` is unknown after its reset.
+   * - ``scripts/reset_sim --skew`` (``make reset-skew-sim``)
+     - Runs the testbench's two core reset cases in Verilator on three RTL
+       copies, each with one synchronizer instance of ``rst_core_n``
+       (``u_core_reset_sync``, ``u_in_reset_sync`` or ``u_hit_reset_sync``)
+       taking the pin one ``clk_core`` edge late, and fails if a beat or
+       record changes hands at a port at an edge where the logic behind it
+       does not take or give it, or the other way round (Resets and modes).
    * - ``scripts/clock_report.tcl`` (``make clock-report``)
      - Measures ``clk_core`` insertion and skew at SS, TT and FF on the
        routed database's extraction, and the worst register clock-pin slew
@@ -1154,11 +1181,11 @@ it runs.
        count, on any banned instance, or when a net whose wiring changed is
        not a net of a new or changed cell (``scripts/rerouted_nets.tcl``).
    * - ``make v2-clock-report``, ``make v2-scan-sim``, ``make v2-cell-report``,
-       ``make v2-reset-sim``
+       ``make v2-reset-sim``, ``make v2-reset-skew-sim``
      - The clock report on version 2's database and extraction, the scan
        shift through every chain with the listing that the ECO writes (every
        scan flop of the netlist listed), the cell report, and the reset
-       simulation of the patched RTL.
+       simulation and reset skew test of the patched RTL and testbench.
 
 ``make signoff`` first builds the databases of all three levels. It then
 runs the ``signoff`` command on ``amrum_spf`` and on ``amrum_spf_eco`` side
@@ -1168,5 +1195,6 @@ so that no more than two whole runs share the machine. Where version 2's
 database cannot be built, the first two levels are still signed off,
 version 2 gets no sign-off run, and ``make signoff`` fails and says so. CI runs
 ``check-floorplan`` on the placed design, the early sign-off of every level
-(version 2's on its reference netlist), and version 2's lock, design and
-testbench checks on its patched copies.
+(version 2's on its reference netlist), version 2's lock, design and
+testbench checks on its patched copies, and the reset skew test of both
+versions.

@@ -64,7 +64,7 @@ reason = "core acknowledge of the four-phase handshake into clk_reg through u_re
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.second_stage"]
-reason = "core reset state into clk_reg through u_reg_port.u_core_reset_sync, so that no reg_ack is given while the core is in reset"
+reason = "core reset state into clk_reg through u_reg_port.u_core_reset_sync, so that the port gives no reg_ack while it sees the core in reset and carries out the held access after the release"
 
 [[crossing]]
 scheme = "qualified"

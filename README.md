@@ -142,7 +142,7 @@ The project's own checks cover what `signoff` does not measure: clock
 insertion, skew and clock-pin slew at every sink beside the guard band
 (`make clock-report`), the kit update's what-if timing (`make whatif`), a
 shift through every chain of the final netlist (`make scan-sim`), a
-four-state reset simulation (`make reset-sim`), cell counts, SLVT share and
+four-state reset simulation (`make reset-sim`), the reset skew test, in which one synchronizer of `rst_core_n` takes the pin an edge late (`make reset-skew-sim`), cell counts, SLVT share and
 banned instances (`make cell-report`), utilization, outline, pin sides,
 layers and chains (`make check-floorplan`), and the proof behind the shift
 mode's hold exception at the macros' write data (`make shift-fanout`). At
@@ -177,7 +177,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutant and coverage checks, the flow through detailed placement, the early sign-off of every level and the floorplan check, and version 2's lock, design and bench checks on its patched copies |
+| `make ci` | The test command: lock, design, bench, mutant and coverage checks, the flow through detailed placement, the early sign-off of every level and the floorplan check, and version 2's lock, design and bench checks on its patched copies, and the reset skew test of both versions |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement |
 | `make cts`, `make groute`, `make route` | Clock tree, global and detailed routing |
 | `make eco` | Slew, hold and setup repair on the routed database, on extracted parasitics (setup on the kit update's extraction too): threshold-voltage swaps first, which move no wire, then new or resized cells with a detailed route for what the swaps leave |
@@ -188,7 +188,7 @@ counts as signed off.
 | `make v2-sources`, `make v2-synth` | Version 2's patched copies of the RTL, bench, model and cases with its design description, in `build/amrum_spf_v2/src/`; the patched RTL synthesized once as the ECO's reference |
 | `make v2-repair`, `make v2-route`, `make v2-timing` | The version-2 ECO on the kit-update level's final database: cones copied, scan, clock leaves, placement and repair on the global route; then the route of the changed nets; then threshold-voltage swaps on the routed extraction and the final views |
 | `make signoff-v2`, `make handoff-v2` | Version 2's whole sign-off run and hand-off views |
-| `make v2-eco-counts`, `make v2-clock-report`, `make v2-scan-sim`, `make v2-cell-report`, `make v2-reset-sim` | Version 2's own checks: changed and banned instances and rerouted nets against the start, clock figures, a shift through every chain with the new listing, cell counts, and the reset simulation of the patched RTL |
+| `make v2-eco-counts`, `make v2-clock-report`, `make v2-scan-sim`, `make v2-cell-report`, `make v2-reset-sim`, `make v2-reset-skew-sim` | Version 2's own checks: changed and banned instances and rerouted nets against the start, clock figures, a shift through every chain with the new listing, cell counts, and the reset simulation and reset skew test of the patched RTL |
 | `make clock-report` | Core clock insertion, skew and clock-pin slew at SS, TT and FF, each beside its limit and the guard band |
 | `make whatif` | The final database timed with the kit update's scaled extraction (setup at SS, clock figures at every corner) |
 | `make kit-update` | Writes the kit update's scaled RC settings and extraction rules into the build folder, and lists the banned cells |
@@ -197,6 +197,7 @@ counts as signed off.
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, chains, layers |
 | `make scan-sim` | A pattern shifted through every scan chain of the netlist |
 | `make reset-sim` | Four-state reset simulation of the RTL in Icarus |
+| `make reset-skew-sim` | The testbench's core reset cases in Verilator with each synchronizer of `rst_core_n` in turn an edge late; fails if a port's handshake and the logic behind it disagree at any edge (`RESET_SKEW_RTL_DIR` takes another RTL folder, such as the bad input `tests/cases/split_reset_rtl.py` writes) |
 | `make cell-report` | Cells by threshold voltage, SLVT share, instances the kit update bans (fails on any) |
 | `make shift-fanout` | Proof that the macros' outputs reach no scan chain while shifting |
 | `make ir-early` | Static IR estimate on the floorplan's grid |
