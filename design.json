@@ -4,7 +4,6 @@
     "rtl/spf_clock_gate.sv",
     "rtl/spf_sync.sv",
     "rtl/spf_reset_sync.sv",
-    "rtl/spf_reset_copy.sv",
     "rtl/spf_table_ram.sv",
     "rtl/spf_frag_ram.sv",
     "rtl/spf_stream_in.sv",

@@ -1,7 +1,7 @@
 diff -ru a/rtl/amrum_spf.sv b/rtl/amrum_spf.sv
 --- a/rtl/amrum_spf.sv
 +++ b/rtl/amrum_spf.sv
-@@ -85,6 +85,8 @@
+@@ -57,6 +57,8 @@
    logic        in_ready_core;
    logic        beat_take;
    logic        protocol_error;
@@ -10,7 +10,7 @@ diff -ru a/rtl/amrum_spf.sv b/rtl/amrum_spf.sv
    logic [7:0]  lane_read;
    logic [63:0] lane_bytes;
    logic        capture_valid;
-@@ -111,8 +113,10 @@
+@@ -83,8 +85,10 @@
      .in_sop         (in_sop),
      .in_eop         (in_eop),
      .in_ctx         (in_ctx),
@@ -21,7 +21,7 @@ diff -ru a/rtl/amrum_spf.sv b/rtl/amrum_spf.sv
      .lane_read      (lane_read),
      .lane_bytes     (lane_bytes),
      .beat_valid     (capture_valid),
-@@ -227,7 +231,6 @@
+@@ -199,7 +203,6 @@
    );
  
    // Candidate queue
@@ -29,7 +29,7 @@ diff -ru a/rtl/amrum_spf.sv b/rtl/amrum_spf.sv
    logic                count_valid;
    logic [8:0]          count_value;
    logic                count_sop;
-@@ -440,6 +443,7 @@
+@@ -413,6 +416,7 @@
      .enable            (enable),
      .idle              (idle),
      .protocol_error    (protocol_error),

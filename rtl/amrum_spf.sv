@@ -38,46 +38,18 @@ module amrum_spf #(
   logic core_rst_n;
   logic reg_rst_n;
 
-  logic core_first_stage_n;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic reg_first_stage_n;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   spf_reset_sync u_core_reset_sync (
-    .clk           (clk_core),
-    .rst_pin_n     (rst_core_n),
-    .scan_mode     (scan_mode),
-    .first_stage_n (core_first_stage_n),
-    .rst_n         (core_rst_n)
+    .clk       (clk_core),
+    .rst_pin_n (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_rst_n)
   );
 
   spf_reset_sync u_reg_reset_sync (
-    .clk           (clk_reg),
-    .rst_pin_n     (rst_reg_n),
-    .scan_mode     (scan_mode),
-    .first_stage_n (reg_first_stage_n),
-    .rst_n         (reg_rst_n)
-  );
-
-  // Give the stream and hit ports their own copies of the core reset
-  // Each copy is a second stage of u_core_reset_sync, fed from its first stage, so that it can stand beside its pins and the port gate does not hang on the root of the core reset tree. In functional mode the rst_core_n pin reaches only u_core_reset_sync's first stage, so the copies and core_rst_n assert and release at the same edge.
-  logic in_rst_n;
-  logic hit_rst_n;
-
-  spf_reset_copy u_in_reset_sync (
-    .clk           (clk_core),
-    .first_stage_n (core_first_stage_n),
-    .rst_pin_n     (rst_core_n),
-    .scan_mode     (scan_mode),
-    .rst_n         (in_rst_n)
-  );
-
-  spf_reset_copy u_hit_reset_sync (
-    .clk           (clk_core),
-    .first_stage_n (core_first_stage_n),
-    .rst_pin_n     (rst_core_n),
-    .scan_mode     (scan_mode),
-    .rst_n         (hit_rst_n)
+    .clk       (clk_reg),
+    .rst_pin_n (rst_reg_n),
+    .scan_mode (scan_mode),
+    .rst_n     (reg_rst_n)
   );
 
   // Stream input
@@ -95,9 +67,9 @@ module amrum_spf #(
   logic [11:0] capture_ctx;
   logic        stream_busy;
 
-  // Gate in_ready for the pin and for the stream stage apart
-  // The stream stage takes its own gate on the core reset, so the pin is driven by nothing else.
-  assign in_ready = in_ready_q & in_rst_n;
+  // Gate in_ready for the pin and for the stream stage apart, both with the core reset
+  // rst_core_n has one synchronizer, so the pin and the logic behind it go into and out of reset at the same edge, whatever the phase of the pin. The stream stage takes its own gate, so the pin is driven by nothing else.
+  assign in_ready = in_ready_q & core_rst_n;
   assign in_ready_core = in_ready_q & core_rst_n;
 
   spf_stream_in u_stream_in (
@@ -394,7 +366,8 @@ module amrum_spf #(
   logic hit_valid_q;
   logic hit_busy;
 
-  assign hit_valid = hit_valid_q & hit_rst_n;
+  // Gate hit_valid with the core reset, which also resets the hit queue at the same edge
+  assign hit_valid = hit_valid_q & core_rst_n;
 
   spf_hit_queue u_hit_queue (
     .clk          (clk_core),

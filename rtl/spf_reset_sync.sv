@@ -4,7 +4,6 @@ module spf_reset_sync (
   input  clk,
   input  rst_pin_n,
   input  scan_mode,
-  output first_stage_n,
   output rst_n
 );
 
@@ -18,7 +17,6 @@ module spf_reset_sync (
     second_stage <= first_stage;
   end
 
-  assign first_stage_n = first_stage;
   assign rst_n = scan_mode ? rst_pin_n : second_stage;
 
 endmodule

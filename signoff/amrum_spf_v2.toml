@@ -87,7 +87,7 @@ reason = "flops become scan flops and the chains are stitched in layout; the RTL
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each reset pin is asserted and released through a two-flop synchronizer of its own clock: u_core_reset_sync on clk_core, whose first stage alone samples rst_core_n and also feeds the port copies u_in_reset_sync and u_hit_reset_sync, and u_reg_reset_sync on clk_reg"
+reason = "each reset pin is asserted and released through one two-flop synchronizer of its own clock (u_core_reset_sync on clk_core, u_reg_reset_sync on clk_reg), whose output also gates the ports of its domain"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -2,9 +2,8 @@
 
 # Replace every DFFHQNx* by the SDFHx* of the same drive and threshold voltage. SE goes to
 # scan_en and SI to the flop's own QN, so the function is unchanged until the chains are
-# stitched. The flops of the two reset synchronizers and of the core reset's two port copies stay
-# off the chains, since scan_mode bypasses them and no chain may end on a synchronizer's first
-# stage.
+# stitched. The flops of the two reset synchronizers stay off the chains, since scan_mode
+# bypasses them and no chain may end on a synchronizer's first stage.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -27,8 +26,8 @@ foreach inst [$block getInsts] {
 if {$unknown ne {}} {
     error "flops without a scan twin: [lrange $unknown 0 9]"
 }
-if {$kept != 6} {
-    error "found $kept reset synchronizer flops instead of 6"
+if {$kept != 4} {
+    error "found $kept reset synchronizer flops instead of 4"
 }
 
 # Swap each flop
