@@ -48,9 +48,9 @@ reviewed before its scripts were written (R26 to R30).
      - Reset synchronizers with asynchronous clear, off the chains (assertion
        later synchronized as well, R12).
        ``in_ready``, ``hit_valid`` and ``reg_ack`` gated by a synchronizer
-       output of their own domain (``in_ready`` and ``hit_valid`` each by a
-       copy beside its pins, a second stage fed from the core synchronizer's
-       first stage, so that the pin is sampled once). No ``reg_ack`` once the
+       output of their own domain (``in_ready`` and ``hit_valid`` by the core
+       synchronizer that also resets the logic behind them, so that the pin
+       is sampled once). No ``reg_ack`` once the
        register port sees the
        core reset, and no new request until the core's acknowledge has
        fallen. No read side effects.

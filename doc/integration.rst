@@ -17,7 +17,12 @@ empty build folder) rebuilt both levels and measured the same figures, and
 ``make handoff`` on its databases printed the same insertion delays for every
 model. Release 1.1 (``make signoff RELEASE=1`` at commit 7524c74, beside the
 locked limits) signed off both levels again with the same figures; its run
-did not write the views. The block is delivered at two levels: ``amrum_spf``, the first
+did not write the views. All of these are of the RTL before commit 1e04bb6.
+The RTL of commit 71e9193 gates ``in_ready`` and ``hit_valid`` with the core
+reset synchronizer itself (Amrum-SPF specification, Resets and modes) and
+changes no port; no layout of it exists yet. Run r33 built the first level
+from the intermediate RTL of commit 1e04bb6, and where a figure here comes
+from r33 it says so. The block is delivered at two levels: ``amrum_spf``, the first
 closure on the installed kit, and ``amrum_spf_eco``, the same layout re-closed
 by ECO on the updated kit. In r21 the kit-update ECO changed no instance, so
 both levels have one netlist, one layout and one set of pins; their timing
@@ -174,9 +179,24 @@ The specification limits the ``clk_core`` insertion delay to 350 ps and its
 skew to 80 ps, SRAM clock pins included, and the chip balances the
 neighbouring blocks to that insertion. Each Liberty model publishes the
 insertion delay of both clocks as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on the clock pin, the earliest and the latest
-register clock arrival after a rising edge at the pin. The arcs carry no
-timing derate, and they start at the pin with an ideal edge.
+``max_clock_tree_path`` arcs on the clock pin, after a rising edge at the pin.
+Both are register clock pins, taken from two analyses:
+``min_clock_tree_path`` is the earliest arrival at any register in the early
+(minimum) analysis, and ``max_clock_tree_path`` the latest arrival at any
+register in the late (maximum) analysis. The arcs carry no timing derate, and
+they start at the pin with an ideal edge. Their difference is therefore not
+the skew: the early analysis gives even one register an earlier arrival than
+the late one does (in r33, below, 242.1 ps against 258.1 ps without derate at
+``u_stream_in.lane_read[0]``). The skew that
+the specification limits is the spread of the late arrivals at the registers
+and SRAM clock pins within one analysis, which the clock report measures. On
+the first level's final database of run r33 (commit 1e04bb6, the ECO stage
+with swaps alone) at SS, the model's arcs were 242.1 ps at
+``u_stream_in.lane_read[0]`` (early) and 315.3 ps at
+``u_extractor.window_bytes[32]`` (late), 73.3 ps apart, while the clock report
+gave 60.0 ps of skew with the 5% derate; the clock gates' clock pins, the
+earliest sinks of the tree (117.0 ps early with the derate), set neither arc.
+The arcs of the table below, from r21, were not examined so.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +310,7 @@ chain's order to ``reports/scan_chains.txt`` in the build folder.
      - 79
      - input inverted
 
-The eight flops of the four reset synchronizers are not on a chain, and
+The four flops of the two reset synchronizers are not on a chain, and
 ``scan_mode`` bypasses them. The macros are not on the chains either.
 
 

@@ -180,12 +180,12 @@ Ports
      - Scan chain outputs
 
 ``in_ready``, ``hit_valid``, ``hit_data``, ``reg_ack`` and ``reg_rdata`` come
-from registers. ``in_ready`` and ``hit_valid`` are each gated by a copy of
-the ``rst_core_n`` synchronizer placed beside their pins, and ``reg_ack`` by
-the synchronizer of ``rst_reg_n``, so no transfer completes while the reset
-of its domain is in effect. Each copy takes the pin from the core
-synchronizer's own first stage, so the gates and the core logic go into and
-out of reset at the same edge, whatever the phase of the pin. The
+from registers. ``in_ready`` and ``hit_valid`` are each gated by the
+synchronizer of ``rst_core_n``, and ``reg_ack`` by the synchronizer of
+``rst_reg_n``, so no transfer completes while the reset of its domain is in
+effect. The core logic takes its reset from the same synchronizer, so the
+gates and the logic go into and out of reset at the same edge, whatever the
+phase of the pin. The
 synchronizers change only on an edge of their clock, so these outputs change
 only after a rising edge of their clock, as any other registered output,
 however the reset pins move.
@@ -611,7 +611,7 @@ two-stage synchronizer of the pin's clock, so a reset takes effect just
 after the second rising edge of that clock after the pin falls (the third,
 when the first stage samples the fall late) and ends just after the second
 rising edge after the pin rises. The pin is sampled once: the port gates and
-the logic behind them take the reset from the same first stage, at the same
+the logic behind them take the reset from the same synchronizer, at the same
 edge. Transfers on the ports of that domain
 complete normally up to and including the edge at which the reset takes
 effect, and none completes at a later edge while it is in effect. The logic

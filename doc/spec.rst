@@ -195,10 +195,6 @@ module ``amrum_spf``.
    * - ``spf_reset_sync``
      - ``u_core_reset_sync``, ``u_reg_reset_sync``
      - Reset synchronizer, both edges synchronized
-   * - ``spf_reset_copy``
-     - ``u_in_reset_sync``, ``u_hit_reset_sync``
-     - Port copy of the core reset: a second stage fed from the first stage
-       of ``u_core_reset_sync``
    * - ``spf_clock_gate``
      - ``u_gate``, ``u_*_gate`` in each unit
      - Wrapper of ``ICGx1_ASAP7_75t_R``
@@ -348,8 +344,8 @@ on the pin's clock, kept off the scan chains. Both edges of the pin pass
 through them, so the output falls just after the second rising edge after
 the pin falls and rises just after the second rising edge after the pin
 rises, and it changes only on a clock edge. ``reg_ack`` is ANDed with the
-output of ``u_reg_reset_sync``, and ``in_ready`` and ``hit_valid`` with their
-copies of the core synchronizer (below), so each port output falls in the
+output of ``u_reg_reset_sync``, and ``in_ready`` and ``hit_valid`` with that
+of ``u_core_reset_sync`` (below), so each port output falls in the
 same cycle in which the synchronizer asserts, one edge before the synchronous
 resets of the logic take effect, and never inside a neighbour's setup window.
 A transfer at the edge on which the synchronizer asserts still completes, and
@@ -367,24 +363,23 @@ synchronizer and two edges of ``clk_reg`` for the register port's
 never takes ``core_rdata`` from an access that the core carries out again.
 
 ``rst_core_n`` drives one synchronizer on ``clk_core``,
-``u_core_reset_sync``, which resets the core logic. Its first stage also feeds
-two more second stages, the port copies ``u_in_reset_sync`` and
-``u_hit_reset_sync`` (``spf_reset_copy``). Each drives only the AND in front
-of ``in_ready`` or ``hit_valid``, so it can stand beside its pins and the port
-gate does not hang on the root of the core reset tree. In functional mode the
-pin reaches no other flop, and the three second stages sample one clocked
-signal at the same edge. The port gates and ``core_rst_n`` therefore assert
+``u_core_reset_sync``. Its output ``core_rst_n`` resets the core logic and
+also drives the ANDs in front of ``in_ready`` and ``hit_valid`` (and the
+stream stage's own gate), so the port gates and the logic behind them assert
 and release at the same edge, whatever the phase of the pin and its wire
-delays: no beat or record completes at a port at a later edge than the logic
+delay: no beat or record completes at a port at a later edge than the logic
 behind it could take it, and the logic takes none that its port did not show.
-A first stage that resolves late moves all three together. The wires from the
-first stage to the copies are ordinary ``clk_core`` paths, timed by static
-timing.
+A first stage that resolves late moves them all together. The pin is sampled
+by that one first stage alone, which feeds nothing but its second stage, as
+the ``signoff`` crossings check requires of a synchronizer. The paths from
+``core_rst_n`` to the two output pins are ordinary ``clk_core`` paths, timed
+against the ports' output budgets.
 
-The reset skew test (``make reset-skew-sim``) holds this. It makes RTL copies
-in which one synchronizer instance of ``rst_core_n`` takes the pin through one
-more ``clk_core`` flop, as its wire or a late-resolving first stage could make
-it, and runs the testbench's core reset cases on each. At every edge it checks
+The reset skew test (``make reset-skew-sim``) holds this. It finds every
+synchronizer instance of ``rst_core_n`` in the RTL and makes a copy in which
+that instance takes the pin through one more ``clk_core`` flop, as its wire or
+a late-resolving first stage could make it, and runs the testbench's core
+reset cases on each. At every edge it checks
 that a beat or record changes hands at a port exactly when the stream stage or
 the hit queue takes or gives it, besides the testbench's own checks.
 
@@ -410,15 +405,15 @@ Mode             Settings
                  = 1 by case analysis, both clocks at the scan shift period
 ===============  ==========================================================
 
-``scan_mode`` bypasses both reset synchronizers and the two port copies, and
-the reset pins then control their domains directly. Clock gates take ``scan_en`` as their test
+``scan_mode`` bypasses both reset synchronizers, and the reset pins then
+control their domains directly. Clock gates take ``scan_en`` as their test
 enable.
 
 
 Scan
 ----
 
-The design is full scan. Every flip-flop except the eight in the four reset
+The design is full scan. Every flip-flop except the four of the two reset
 synchronizers is a scan flop without asynchronous reset, because ASAP7 has no
 scan flop with one. The synchronizer flops stay plain ``DFFHQNx*`` off the
 chains, because ``scan_mode`` bypasses them and no chain may end on a
@@ -1134,10 +1129,10 @@ it runs.
      - Runs the RTL in Icarus from unknown flops and fails if ``in_ready``,
        ``hit_valid``, ``reg_ack`` or ``scan_out`` is unknown after its reset.
    * - ``scripts/reset_sim --skew`` (``make reset-skew-sim``)
-     - Runs the testbench's two core reset cases in Verilator on three RTL
-       copies, each with one synchronizer instance of ``rst_core_n``
-       (``u_core_reset_sync``, ``u_in_reset_sync`` or ``u_hit_reset_sync``)
-       taking the pin one ``clk_core`` edge late, and fails if a beat or
+     - Runs the testbench's two core reset cases in Verilator on one RTL copy
+       for each synchronizer instance of ``rst_core_n`` (now
+       ``u_core_reset_sync`` alone), in which that instance takes the pin one
+       ``clk_core`` edge late, and fails if a beat or
        record changes hands at a port at an edge where the logic behind it
        does not take or give it, or the other way round (Resets and modes).
    * - ``scripts/clock_report.tcl`` (``make clock-report``)

@@ -27,25 +27,35 @@ the updated kit (banned cells, wire capacitance raised by 10% on M1 to M4 and
 functional ECO on the released layout of `amrum_spf_eco`. Only SIGNOFF PASS
 from the `signoff` command counts as signed off.
 
-**Status: release 1.1 at commit 7524c74; `amrum_spf` and `amrum_spf_eco`
-signed off under the release bars. Version 2 (`amrum_spf_v2`) signed off
-outside a release run (r32, commit 708bb05, SIGNOFF PASS).** The release run, `make signoff RELEASE=1` in a clean clone of 7524c74
-beside the locked limits, with an empty build folder and nothing else on the
-machine, built every stage of all three levels from synthesis, with no step
-outside make, in 4 h 13 min. It gave **SIGNOFF PASS amrum_spf** (29 checks
-passed, the lock check among them) and **SIGNOFF PASS amrum_spf_eco** (30
-passed), each within 2% of the record in `runs/signoff.csv` (r21's), and the
-project's own checks of both levels passed in the same run. Every figure
-equals release 1.0's (commit 70fd01e). The kit-update ECO changed no
-instance: the frozen database already keeps the banned cells out and meets
-every limit on the update's extraction (setup +7.2 ps at SS). In the same
-run, version 2's held route left one marker after 64 iterations, so the
-level got no database and no sign-off run, and `make signoff` ended with an
-error that says so. `runs/release_1_1.rst` gives what was run and what was
-not; `runs/release_1_0.rst` is release 1.0's record. The RTL of the first
-two levels is frozen at commit ee49c7a.
+**Status: the RTL changed at commit 71e9193, and no level is signed off on
+it yet.** Since that commit `rst_core_n` has one synchronizer, whose output
+gates `in_ready` and `hit_valid` as well as resetting the logic behind them,
+so that both go into reset at the same edge (specification, Resets and
+modes); before it, the port gates had synchronizers of their own. Run r33
+rebuilt the first level from an intermediate form (commit 1e04bb6, port
+copies fed from the core synchronizer's first stage). Its database met
+timing, the clock limits and the project's checks but failed the `signoff`
+crossings check, which does not let a synchronizer's first stage feed more
+than one flop, and that led to the present form. No layout of the present
+RTL exists yet. The signed-off databases below are of the RTL before these
+changes, and nothing of them has been carried over.
 
-**Version 2 (`amrum_spf_v2`): signed off in run r32 (SIGNOFF PASS), not yet in a release run.**** Its RTL, testbench, model and
+Release 1.1, `make signoff RELEASE=1` in a clean clone of 7524c74 beside the
+locked limits, with an empty build folder and nothing else on the machine,
+built every stage of all three levels from synthesis, with no step outside
+make, in 4 h 13 min. It gave **SIGNOFF PASS amrum_spf** (29 checks passed,
+the lock check among them) and **SIGNOFF PASS amrum_spf_eco** (30 passed),
+each within 2% of the record in `runs/signoff.csv` (r21's), and the project's
+own checks of both levels passed in the same run. Every figure equals release
+1.0's (commit 70fd01e). The kit-update ECO changed no instance: the frozen
+database already keeps the banned cells out and meets every limit on the
+update's extraction (setup +7.2 ps at SS). In the same run, version 2's held
+route left one marker after 64 iterations, so the level got no database and
+no sign-off run; run r32 (commit 708bb05) later built and signed it off
+outside a release run. `runs/release_1_1.rst` gives what was run and what was
+not; `runs/release_1_0.rst` is release 1.0's record.
+
+**Version 2 (`amrum_spf_v2`): signed off in run r32 (SIGNOFF PASS) on the RTL before commit 1e04bb6, not yet in a release run, and not yet built from the current RTL.** Its RTL, testbench, model and
 case changes are patches under `eco/`, and its bench passes on the patched
 copies (10 runs; mutants 29 of 30 and 18 of 20 caught, coverage 100% of
 lines and 99.5% of branches). The ECO script carries it into the kit-update
@@ -70,7 +80,7 @@ cause of r24's difference is not known.
 
 ## Targets and results
 
-Figures are from release 1.0 (commit 70fd01e), and release 1.1 (commit 7524c74) gave the same: the whole sign-off runs of
+Figures are from release 1.0 (commit 70fd01e), and release 1.1 (commit 7524c74) gave the same, both on the RTL before commit 1e04bb6 (run r33's figures for the intermediate RTL are in `runs/r33_reset_copies.rst`): the whole sign-off runs of
 both levels under the release bars and the project's checks that it ran on
 the same databases. Every figure equals r21's (stages at 6077226, sign-off at
 8683181), whose record the release was compared with. The guard band is the first closure's
@@ -130,11 +140,14 @@ and its sign-off run with the project's checks (commit 708bb05).
 GROUPS is 32, the largest setting, which synthesizes to about 40,400 cells.
 
 Three mutants of the default draw survive, and no test written from the
-specification can reach them. Mutant 22 sticks bit 27 of a hit record's
+specification can reach them. The draw numbers them by the RTL's content:
+23, 96 and 110 on the RTL of commit 1e04bb6 (CI at 52bbb54), 22, 96 and 109
+before it (release 1.1 and the version-2 figures above); the draw on the
+present RTL has not been read. Mutant 23 sticks bit 27 of a hit record's
 offset, which needs a unit of 2^27 bytes (about 220 s of simulation, against
 the 40 s that all runs share). Mutant 96 drops a term of the extractor's busy
 flag whose state lasts one cycle, in which other logic always keeps the block
-busy, so no output changes. Mutant 109 inverts the load condition of
+busy, so no output changes. Mutant 110 inverts the load condition of
 `reg_rdata`, which then changes only outside the `reg_ack` cycle, where the
 interface leaves `reg_rdata` undefined.
 
