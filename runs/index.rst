@@ -363,3 +363,13 @@ r32's whole run of ``amrum_spf_v2``, in rows of their names.
      - 0 router markers after the mend; deck passes (sign-off)
      - \-
      - :doc:`r32_v2_timing_swaps`
+   * - r33
+     - 1e04bb6
+     - first level from the RTL with port copies of the core reset: route, ECO stage with new cells (82 router markers), then with swaps alone; whole sign-off FAIL on crossings alone
+     - +17.5 (sign-off, SS)
+     - 0
+     - +1.6
+     - \-
+     - 0 router markers with swaps alone; deck passes (sign-off)
+     - 8,495.4
+     - :doc:`r33_reset_copies`

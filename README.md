@@ -33,10 +33,13 @@ gates `in_ready` and `hit_valid` as well as resetting the logic behind them,
 so that both go into reset at the same edge (specification, Resets and
 modes); before it, the port gates had synchronizers of their own. Run r33
 rebuilt the first level from an intermediate form (commit 1e04bb6, port
-copies fed from the core synchronizer's first stage). Its database met
-timing, the clock limits and the project's checks but failed the `signoff`
-crossings check, which does not let a synchronizer's first stage feed more
-than one flop, and that led to the present form. No layout of the present
+copies fed from the core synchronizer's first stage), with the ECO stage's
+swaps alone (`ECO_SWAPS_ONLY=1`, after a first ECO stage with new cells left
+82 router markers). Its whole sign-off run passed 27 checks, DRC, LVS and
+timing among them, and gave SIGNOFF FAIL on the crossings check alone, which
+does not let a synchronizer's first stage feed more than one flop; that led
+to the present form. Its what-if check on the kit update's extraction also
+missed by 2.2 ps. No layout of the present
 RTL exists yet. The signed-off databases below are of the RTL before these
 changes, and nothing of them has been carried over.
 
