@@ -229,10 +229,70 @@ proc path_instances {path_end} {
     return $instances
 }
 
+# Repair setup at a path's launch and capture registers by swapping them to faster twins
+# A register's threshold voltage sets its clock-to-output and its setup time. On r33 the what-if on
+# the kit update's extraction missed by 2.2 ps at u_window_and.cand_window_any[5], a path of 21
+# cells whose gates were all SLVT already and whose two registers were LVT, so that no gate swap
+# was left. A launch register's twin stays if it raises the endpoint's slack and keeps the hold
+# slack through its outputs at the margin or where it was; a capture register's twin stays if it
+# raises the endpoint's slack and keeps the endpoint's hold slack at the margin. The endpoint's
+# worst path is read afresh, since the gates' swaps free the path ends read before them. Returns
+# the new slack and the number of swaps kept.
+proc swap_registers_for_setup {endpoint margin hold_margin} {
+    set kept 0
+    set registers {}
+    set path_end [endpoint_path $endpoint max]
+    if {$path_end eq ""} { return [list 1e9 0] }
+    set slack [get_property $path_end slack]
+    set start [get_property $path_end startpoint]
+    if {![get_property $start is_port]} {
+        lappend registers launch $start
+    }
+    if {![get_property $endpoint is_port]} {
+        lappend registers capture $endpoint
+    }
+    foreach {role pin} $registers {
+        if {$slack >= $margin} break
+        set inst [pin_instance $pin]
+        if {$inst eq "NULL" || [vt_fixed $inst 1]} continue
+        set outputs [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+        set hold_floor $hold_margin
+        foreach output $outputs {
+            set hold_floor [expr {min($hold_floor, [pin_slack $output min])}]
+        }
+        set before [$inst getMaster]
+        set best $before
+        set best_slack $slack
+        set floors [design_floors -1e9 $hold_margin]
+        foreach twin [vt_twins $inst faster] {
+            vt_swap $inst $twin
+            set now [endpoint_slack $endpoint max]
+            set good [expr {$now > $best_slack + 0.05 && [design_kept $floors]}]
+            if {$role eq "capture" && [endpoint_slack $endpoint min] < $hold_margin} { set good 0 }
+            foreach output $outputs {
+                if {[pin_slack $output min] < $hold_floor - 0.05} { set good 0 }
+            }
+            if {$good} {
+                set best $twin
+                set best_slack $now
+            }
+        }
+        vt_swap $inst $best
+        if {$best ne $before} {
+            puts [format "eco swap: setup %s %s -> %s (%s %.1f -> %.1f ps, the %s register)" [$inst getName] \
+                [$before getName] [$best getName] [get_full_name $endpoint] $slack $best_slack $role]
+            set slack $best_slack
+            incr kept
+        }
+    }
+    return [list $slack $kept]
+}
+
 # Repair setup by swapping cells of each failing path to faster twins
 # Each endpoint below the margin has its worst path walked from the latest cell back; a swap stays
 # if it raises the endpoint's slack. The hold slack at the same endpoint must stay above the hold
-# margin. Returns the number of swaps kept.
+# margin. Where the gates leave the endpoint below the margin, its launch and capture registers
+# are tried next. Returns the number of swaps kept.
 proc swap_for_setup {margin hold_margin} {
     set kept 0
     for {set round 0} {$round < 4} {incr round} {
@@ -264,6 +324,13 @@ proc swap_for_setup {margin hold_margin} {
                         [$before getName] [$best getName] [get_full_name $endpoint] $slack $best_slack]
                     set slack $best_slack
                     incr kept
+                    set progress 1
+                }
+            }
+            if {$slack < $margin} {
+                lassign [swap_registers_for_setup $endpoint $margin $hold_margin] slack registers
+                if {$registers} {
+                    incr kept $registers
                     set progress 1
                 }
             }
