@@ -544,16 +544,21 @@ extracted parasitics. It keeps the 15 ps setup target on the kit update's own
 extraction at SS, which is the worse of the two for every path, and 5 ps of
 hold on the present extraction. It first swaps cells between their threshold
 voltages, which share one outline, pin shape and wiring, so that no wire
-moves: a faster driver for slew, faster cells on a failing setup path, and
+moves: a faster driver for slew, faster cells on a failing setup path, then
+the path's launch and capture registers where its gates leave it short, and
 slower cells, or the capturing register in either direction, on a failing
-hold path. A swap stays only if the pin or endpoint that asked for it improved
+hold path. A faster launch register keeps the hold slack through its outputs
+at the margin or where it was, and a faster capture register the hold slack
+at its endpoint. A swap stays only if the pin or endpoint that asked for it improved
 and the design's worst setup and hold slack kept their margins; a cell slowed
 for hold keeps 40 ps of setup on the present extraction. Only a miss that the
-swaps leave brings new or resized cells, whose placement and detailed route
-rerun the router over the whole die (r19: 29 minutes for the first of its
-iterations). When the router stops on a pin without access (DRT-1231), the
-nets of that pin's cell lose their wires too and the route starts again, up
-to five times. ``make eco ECO_SWAPS_ONLY=1`` keeps the swaps alone and
+swaps leave brings new or resized cells. They are placed with every other
+cell locked; then every wire is removed, the global route is made again with
+the route stage's layers and adjustments, and the detailed route runs as in
+the route stage, about an hour here. A route of the changed nets alone is
+not offered: the detailed router reassigns every net's guides on a database
+with wires, and such routes left markers on the upper clock tree's
+double-spacing nets. ``make eco ECO_SWAPS_ONLY=1`` keeps the swaps alone and
 leaves any miss listed, for a sign-off run when a new route cannot be
 afforded.
 

@@ -90,9 +90,12 @@ foreach tag $vt_tags {
 # Only when the swaps left a miss. The earlier stages repair on estimated parasitics, so this
 # round takes only what extraction shows beyond them. Hold takes the kit's HB delay cells, barred
 # elsewhere, as in the earlier stages.
+# The repair times existing nets on the extraction read above and new nets on the wire-load
+# estimate. No incremental global route frames it: in a session that has not routed globally,
+# global_route -start_incremental has nothing to start from, and -end_incremental routed no net
+# (GRT-0014 "Routed nets: 0" on r34's routed database), so the new nets got no guides.
 if {!$swaps_only} {
     remove_fillers
-    global_route -start_incremental
     repair_design_rules
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
@@ -154,78 +157,31 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Route the changed cells' nets again, and those of their neighbours
-# The changed cells' old wires end on pins that moved or no longer exist, so they are removed
-# first. A new or wider cell can also take the access points of a neighbour's pin: on r15 the
-# router then stopped on a net that the repair had not touched (DRT-1231, a pin without access
-# point). So the nets of every cell within a micron of a changed cell, in its row and the rows
-# beside it, are routed again too.
-set touched [dict create]
-set near [ord::microns_to_dbu 1.0]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set by_row [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    dict lappend by_row [expr {[[$inst getBBox] yMin] / $row_height}] $inst
-}
-set neighbours [dict create]
-foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $near}]
-    set x1 [expr {[$box xMax] + $near}]
-    set row [expr {[$box yMin] / $row_height}]
-    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        if {![dict exists $by_row $r]} continue
-        foreach other [dict get $by_row $r] {
-            set obox [$other getBBox]
-            if {[$obox xMax] < $x0 || [$obox xMin] > $x1} continue
-            dict set neighbours [$other getName] $other
-        }
-    }
-}
-foreach inst [concat $changed [dict values $neighbours]] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-puts "eco: [dict size $neighbours] cells beside the changed ones"
-dict for {name net} $touched {
+# Route the whole design again from a new global route
+# On a database with wires, the detailed router assigns tracks to every net's guides again (r33
+# and r34: about 492,400 guides, as many as the route stage's), with the old wires loaded. After
+# the r33 stage had removed only the wires of the changed cells and their neighbours, it ended
+# at 82 markers, 57 of them on the upper clock tree's double-spacing nets, at M1 and M2 beside
+# the tree's cells and some between a net and itself; r34's first attempt went the same way
+# (171 markers at 30% of its first iteration, where the route stage had cleared every marker).
+# So every wire is removed, the global route is made again on the new placement with the route
+# stage's layers and adjustments (which gives the new nets their guides), and the detailed route
+# runs as in the route stage.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr cleared
     }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+puts "eco: the wires of $cleared nets removed, [llength $changed] cells new or resized"
 set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
-
-# Route, and again with the nets of any pin that the router finds without access
-# The router can stop in its first iteration on a pin of an untouched cell next to the ECO's
-# cells (DRT-1231, r20: u_cand_queue.g_entry[4].entry[25]'s D pin, 8 minutes in). The nets of
-# that pin's cell lose their wires too, and the route starts again, up to five times.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt >= 5 || ![llength $pins]} {
-        error "eco: detailed route failed on attempt $attempt: $message"
-    }
-    foreach {line pin} $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            puts "eco: attempt $attempt stopped at $pin without access, [$net getName] routed again"
-        }
-    }
-}
+set_global_routing_layer_adjustment M2-[lindex $signal_layers 1] 0.25
+set_global_routing_layer_adjustment M6 0.05
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/7_eco_congestion.rpt -verbose
+detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco detailed route: $violations violations"
 

@@ -196,7 +196,7 @@ counts as signed off.
 | `make ci` | The test command: lock, design, bench, mutant and coverage checks, the flow through detailed placement, the early sign-off of every level and the floorplan check, and version 2's lock, design and bench checks on its patched copies, and the reset skew test of both versions |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement |
 | `make cts`, `make groute`, `make route` | Clock tree, global and detailed routing |
-| `make eco` | Slew, hold and setup repair on the routed database, on extracted parasitics (setup on the kit update's extraction too): threshold-voltage swaps first, which move no wire, then new or resized cells with a detailed route for what the swaps leave |
+| `make eco` | Slew, hold and setup repair on the routed database, on extracted parasitics (setup on the kit update's extraction too): threshold-voltage swaps of gates and registers first, which move no wire, then, for what the swaps leave, new or resized cells and a new global and detailed route of the whole design |
 | `make finish` | Final database, netlist, extraction and GDS, from the ECO stage's database |
 | `make signoff` | Every level's database to GDS (the first closure, the kit-update ECO and version 2), then the whole `signoff run` of each level with the project's own checks beside it, at most two runs at a time (each written to `runs/signoff.csv` in rows of its name); `RELEASE=1` applies the release bars instead of recording. Where version 2's database cannot be built, the other two levels are still signed off, and make fails and says so |
 | `make eco-kit` | The kit-update ECO on the final database, in `build/amrum_spf_eco/`: extraction with the update's rules, banned cells swapped, slew, hold and setup repaired, new cells placed and routed only where swaps leave a miss |
