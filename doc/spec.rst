@@ -555,7 +555,9 @@ for hold keeps 40 ps of setup on the present extraction. Only a miss that the
 swaps leave brings new or resized cells. They are placed with every other
 cell locked; then every wire is removed, the global route is made again with
 the route stage's layers and adjustments, and the detailed route runs as in
-the route stage, about an hour here. A route of the changed nets alone is
+the route stage (75 min in r34). The stage does not repair again on the
+extraction of that route, which can differ from the one its repair read: in
+r34 it left 10 pins over the slew limit. A route of the changed nets alone is
 not offered: the detailed router reassigns every net's guides on a database
 with wires, and such routes left markers on the upper clock tree's
 double-spacing nets. ``make eco ECO_SWAPS_ONLY=1`` keeps the swaps alone and

@@ -373,3 +373,13 @@ r32's whole run of ``amrum_spf_v2``, in rows of their names.
      - 0 router markers with swaps alone; deck passes (sign-off)
      - 8,495.4
      - :doc:`r33_reset_copies`
+   * - r34
+     - e1d6fde, 9e02e05, cefe3fb
+     - first level from the RTL with one core reset synchronizer: route, ECO stage with register swaps and 4 new buffers, whole design routed again (the first ECO route, of the changed nets alone, stopped); whole sign-off FAIL on electrical alone (10 slew pins of one net after the new route), 27 passed
+     - +9.3 (sign-off, SS)
+     - 0
+     - +4.8
+     - 0
+     - 0 router markers after 8 iterations of the ECO stage's route; deck passes (sign-off)
+     - 8,476.8
+     - :doc:`r34_one_reset_sync`

@@ -31,17 +31,18 @@ from the `signoff` command counts as signed off.
 it yet.** Since that commit `rst_core_n` has one synchronizer, whose output
 gates `in_ready` and `hit_valid` as well as resetting the logic behind them,
 so that both go into reset at the same edge (specification, Resets and
-modes); before it, the port gates had synchronizers of their own. Run r33
-rebuilt the first level from an intermediate form (commit 1e04bb6, port
-copies fed from the core synchronizer's first stage), with the ECO stage's
-swaps alone (`ECO_SWAPS_ONLY=1`, after a first ECO stage with new cells left
-82 router markers). Its whole sign-off run passed 27 checks, DRC, LVS and
-timing among them, and gave SIGNOFF FAIL on the crossings check alone, which
-does not let a synchronizer's first stage feed more than one flop; that led
-to the present form. Its what-if check on the kit update's extraction also
-missed by 2.2 ps. No layout of the present
-RTL exists yet. The signed-off databases below are of the RTL before these
-changes, and nothing of them has been carried over.
+modes); before it, the port gates had synchronizers of their own. Run r34
+(`runs/r34_one_reset_sync.rst`) laid out the first level from this RTL,
+with the ECO stage of commit cefe3fb, which routes the whole design again
+after new cells. Its whole sign-off run gave **SIGNOFF FAIL amrum_spf on electrical alone**:
+27 checks passed, crossings (8 of 8), timing, DRC, LVS and gate simulation
+among them, and 10 pins of one net are up to 4.3 ps over the 320 ps slew
+limit. The ECO stage's new route made that net slower than the route that
+its repair had read, and the stage does not repair after its route; the
+same route left the kit update's what-if at -3.9 ps.
+The kit-update level and version 2 were not built from this RTL. The
+signed-off databases below are of the RTL before commit 1e04bb6, and nothing
+of them has been carried over.
 
 Release 1.1, `make signoff RELEASE=1` in a clean clone of 7524c74 beside the
 locked limits, with an empty build folder and nothing else on the machine,
@@ -83,7 +84,7 @@ cause of r24's difference is not known.
 
 ## Targets and results
 
-Figures are from release 1.0 (commit 70fd01e), and release 1.1 (commit 7524c74) gave the same, both on the RTL before commit 1e04bb6 (run r33's figures for the intermediate RTL are in `runs/r33_reset_copies.rst`): the whole sign-off runs of
+Figures are from release 1.0 (commit 70fd01e), and release 1.1 (commit 7524c74) gave the same, both on the RTL before commit 1e04bb6 (the figures of runs r33 and r34 on later RTL are in their records): the whole sign-off runs of
 both levels under the release bars and the project's checks that it ran on
 the same databases. Every figure equals r21's (stages at 6077226, sign-off at
 8683181), whose record the release was compared with. The guard band is the first closure's
@@ -144,9 +145,9 @@ GROUPS is 32, the largest setting, which synthesizes to about 40,400 cells.
 
 Three mutants of the default draw survive, and no test written from the
 specification can reach them. The draw numbers them by the RTL's content:
-23, 96 and 110 on the RTL of commit 1e04bb6 (CI at 52bbb54), 22, 96 and 109
-before it (release 1.1 and the version-2 figures above); the draw on the
-present RTL has not been read. Mutant 23 sticks bit 27 of a hit record's
+22, 96 and 110 on the present RTL (run r34's sign-off), 23, 96 and 110 on
+the RTL of commit 1e04bb6, and 22, 96 and 109 before it (release 1.1 and the
+version-2 figures above). Mutant 22 sticks bit 27 of a hit record's
 offset, which needs a unit of 2^27 bytes (about 220 s of simulation, against
 the 40 s that all runs share). Mutant 96 drops a term of the extractor's busy
 flag whose state lasts one cycle, in which other logic always keeps the block
