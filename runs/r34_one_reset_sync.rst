@@ -48,10 +48,10 @@ the kit update's extraction where r33 had left -2.2 ps: the launch register
 
 On r34's routed database the swaps were 1 for slew, 11 for setup (10 of them
 capture registers of ``u_hit_queue.hit_data``) and 7 for hold. They left 8
-pins over the 320 ps slew limit (up to 330.5 ps at ``_54061_/B``, on the net
-of ``wire735``, a ``BUFx16f`` already swapped to SLVT), setup +3.3 ps on the
-present extraction and -3.4 ps on the kit update's (``u_hit_queue.hit_data[50]``),
-and hold +5.4 ps. The stage then added 4 buffers (23 changed cells, 19 of
+pins over the 320 ps slew limit, on the net of ``wire735``, a ``BUFx16f``
+(``_54061_/B`` read 330.5 ps, and 327.1 ps after the driver's swap to
+SLVT), setup +3.3 ps on the present extraction and -3.4 ps on the kit
+update's, and hold +5.4 ps. The stage then added 4 buffers (23 changed cells, 19 of
 them swaps) and routed the nets of the changed cells and their 35 neighbours
 (84 nets) again, as it then did. The detailed router assigned tracks to every
 net's guides again with the old wires loaded: 590 markers after the first
@@ -85,10 +85,11 @@ the repair had cleared the first route's slew misses, and the new route made
 others. All 10 are loads of ``net729``, driven by ``wire737``
 (``BUFx16f_ASAP7_75t_R`` at x = 200 um) with 52 loads, 17.0 fF of wire and
 66.4 fF in all; the driver's output slew is 38.6 ps and the far loads at
-x = 233 to 235 um see up to 324 ps. The repair of the stage keeps a 10%
-slew margin on the extraction of the route before it, and the new route of
-this net came out more than 10% worse. The stage does not repair again
-after its route.
+x = 233 to 235 um see up to 324 ps. On the first route's extraction the
+same pins read 260 ps (a diagnostic session on ``7_route.odb`` with
+``7_eco_before.spef``), inside the 10% slew margin that the stage's repair
+keeps (288 ps), and the new route made them about 25% slower. The stage
+does not repair again after its route.
 
 ``make picture`` drew the final database: ``runs/r34_final.png``.
 
