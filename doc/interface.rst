@@ -37,7 +37,8 @@ Ports
      - in
      - south
      -
-     - Core clock, 0.909 ns (1.1 GHz)
+     - Core clock, 0.909 ns (1.1 GHz), at most 1.25 ns (a quarter of the
+       ``clk_reg`` period)
    * - ``rst_core_n``
      - 1
      - in
@@ -636,6 +637,8 @@ ENABLE again. Table and fragment contents and the ROW_DATA staging are kept.
 The core is not reset, and scanning continues. In version 2, STALL_CYCLES
 keeps its count. The port starts no new request until the core has dropped
 the acknowledge of the access it was holding.
+These rules need a ``clk_core`` period of at most a quarter of the
+``clk_reg`` period (Ports).
 
 ``scan_mode`` must be 0 in functional use. When it is 1, each reset pin acts
 directly on its domain, bypassing its synchronizers.
