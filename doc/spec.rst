@@ -522,6 +522,11 @@ slew margin is 20%: on run r20 one net of 37 loads, whose slew came from its
 wire, read 278 ps at its far pin on global-route parasitics and 338 ps on the
 routed extraction, 21% more, so the 10% margin let it through to the ECO
 stage, which can only mend such a net with new buffers and a new route.
+Where the ECO stage itself brings new cells, its repair keeps a 25% slew
+margin (240 ps), since its new route moves every wire: on r34, net729 (52
+loads) read 260 ps at its far pin at FF on the route stage's extraction and
+324 ps after the stage's new route, with its capacitance within 5%. On r34's
+routed database that margin takes 68 nets, against 3 at 10%.
 Timing repair keeps the margins in the table.
 
 ==================================  ============  ===========
@@ -555,9 +560,11 @@ for hold keeps 40 ps of setup on the present extraction. Only a miss that the
 swaps leave brings new or resized cells. They are placed with every other
 cell locked; then every wire is removed, the global route is made again with
 the route stage's layers and adjustments, and the detailed route runs as in
-the route stage (75 min in r34). The stage does not repair again on the
-extraction of that route, which can differ from the one its repair read: in
-r34 it left 10 pins over the slew limit. A route of the changed nets alone is
+the route stage (75 min in r34). The new route's extraction can differ from
+the one that the repair read, so the swaps then run once more, in the same
+order and with the same margins, on the extraction of the routed result, and
+the database is written again if any was made. What they leave stays listed
+in the stage's log and report; no further route follows. A route of the changed nets alone is
 not offered: the detailed router reassigns every net's guides on a database
 with wires, and such routes left markers on the upper clock tree's
 double-spacing nets. ``make eco ECO_SWAPS_ONLY=1`` keeps the swaps alone and

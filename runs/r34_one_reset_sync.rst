@@ -154,3 +154,21 @@ What the run decided
   10 slew pins and the kit update's setup. A stage that ends on a new route
   must repair on that route's extraction, or route only the new cells' nets
   with every other net held so that the extraction it read stays true.
+
+Reads of the result outside make
+--------------------------------
+
+Single OpenROAD sessions on r34's final database and extraction, and on its
+routed database with the route stage's extraction, read at FF:
+
+- ``net729`` (driver ``wire737``, ``BUFx16f``, 52 loads of ``table_write``'s
+  broadcast to ``u_window_and.carry[*]``): far-pin slew 260.2 ps on the route
+  stage's extraction and 323.6 ps after the ECO stage's route, with its
+  capacitance 17.8 and 17.0 fF; the wire delay to ``_53945_/B`` rose from
+  86.5 to 107.5 ps, and the feeding net's (``load_slew738`` to ``wire737``)
+  from 67.4 to 87.3 ps.
+- The swaps cannot mend it: ``wire737`` at SLVT leaves 3 pins 0.7 ps over,
+  ``load_slew738`` and ``_53777_`` at SLVT beside it change nothing, and the
+  51 loads at their fastest twins raise the slew to 341.7 ps.
+- On the route stage's extraction, 3 nets exceed 288 ps (the 10% margin),
+  42 exceed 256 ps (20%) and 68 exceed 240 ps (25%).

@@ -94,9 +94,14 @@ foreach tag $vt_tags {
 # estimate. No incremental global route frames it: in a session that has not routed globally,
 # global_route -start_incremental has nothing to start from, and -end_incremental routed no net
 # (GRT-0014 "Routed nets: 0" on r34's routed database), so the new nets got no guides.
+# The new route moves every wire, and a net's far-pin slew can change by a quarter: r34's net729,
+# 260 ps on the route stage's extraction at FF, read 324 ps over the 320 ps limit after the stage's
+# new route, with its capacitance unchanged within 5%. So slew is repaired here to a quarter below
+# the limit (240 ps), which on r34's routed database takes 68 nets, and the swaps after the new
+# route take what is left.
 if {!$swaps_only} {
     remove_fillers
-    repair_design_rules
+    repair_design_rules 25
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
     set_dont_use $dont_use_cells
@@ -196,6 +201,48 @@ puts $count_file $violations
 close $count_file
 if {$violations} {
     puts "WARNING: the ECO's detailed route left $violations violations, listed in $report_dir/7_eco_drc.rpt"
+}
+
+# Swap again on the new route's own extraction
+# The repair above timed the new nets on estimates, and the new route changed every wire, so the
+# swaps run once more on the extraction of the routed result, with the same margins and order as
+# before the route. A swap moves no wire, so the extraction stays exact, and the database is
+# written again only when a swap was made.
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+set routed_nominal [extract_spef $build_dir/7_eco.odb 7_eco_routed]
+set routed_kit_update [extract_spef $build_dir/7_eco.odb 7_eco_routed_kit_update flow/lib/kit_update_extract.tcl]
+annotate_spef $routed_nominal
+set late_slew_swaps [swap_for_slew $eco_hold_margin]
+annotate_spef $routed_kit_update SS
+set late_setup_swaps [swap_for_setup $eco_setup_margin $eco_hold_margin]
+set late_kit_update_setup [worst_slack -max]
+annotate_spef $routed_nominal SS
+set late_hold_swaps [swap_for_hold $eco_hold_margin $eco_hold_setup_margin]
+puts [format "eco after the route: %d slew, %d setup and %d hold swaps; then %d slew pins over, setup %.1f ps (%.1f ps on the kit update's extraction), hold %.1f ps" \
+    $late_slew_swaps $late_setup_swaps $late_hold_swaps [dict size [slew_violators]] [worst_slack -max] $late_kit_update_setup [worst_slack -min]]
+set late_swaps [expr {$late_slew_swaps + $late_setup_swaps + $late_hold_swaps}]
+if {$late_swaps} {
+    # The swaps after the route are listed as such, and the count is made again against the
+    # routed database that the stage started from
+    set change_file [open $report_dir/7_eco_changes.rpt a]
+    set total 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] ne $master} {
+            puts $change_file "swapped after the route $name [dict get $routed_masters $name] $master"
+        }
+        if {[string match FILLER* $master]} continue
+        if {![dict exists $before $name] || [dict get $before $name] ne $master} { incr total }
+    }
+    close $change_file
+    set count_file [open $report_dir/7_eco_changes.txt w]
+    puts $count_file $total
+    close $count_file
+    write_db $build_dir/7_eco.odb
 }
 
 # Time the result on its own extraction

@@ -38,8 +38,11 @@ after new cells. Its whole sign-off run gave **SIGNOFF FAIL amrum_spf on electri
 27 checks passed, crossings (8 of 8), timing, DRC, LVS and gate simulation
 among them, and 10 pins of one net are up to 4.3 ps over the 320 ps slew
 limit. The ECO stage's new route made that net slower than the route that
-its repair had read, and the stage does not repair after its route; the
-same route left the kit update's what-if at -3.9 ps.
+its repair had read; the same route left the kit update's what-if at
+-3.9 ps. Since then the ECO stage repairs slew to 25% below the limit
+before its new route and swaps threshold voltages again on the extraction
+of that route (specification, Clocking, Guard band for the kit update); this form of the stage has
+not yet run through its route, so no result of it stands.
 The kit-update level and version 2 were not built from this RTL. The
 signed-off databases below are of the RTL before commit 1e04bb6, and nothing
 of them has been carried over.
@@ -197,7 +200,7 @@ counts as signed off.
 | `make ci` | The test command: lock, design, bench, mutant and coverage checks, the flow through detailed placement, the early sign-off of every level and the floorplan check, and version 2's lock, design and bench checks on its patched copies, and the reset skew test of both versions |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement |
 | `make cts`, `make groute`, `make route` | Clock tree, global and detailed routing |
-| `make eco` | Slew, hold and setup repair on the routed database, on extracted parasitics (setup on the kit update's extraction too): threshold-voltage swaps of gates and registers first, which move no wire, then, for what the swaps leave, new or resized cells and a new global and detailed route of the whole design |
+| `make eco` | Slew, hold and setup repair on the routed database, on extracted parasitics (setup on the kit update's extraction too): threshold-voltage swaps of gates and registers first, which move no wire, then, for what the swaps leave, new or resized cells (slew repaired to 25% below its limit) and a new global and detailed route of the whole design, after which the swaps run again on the new route's extraction |
 | `make finish` | Final database, netlist, extraction and GDS, from the ECO stage's database |
 | `make signoff` | Every level's database to GDS (the first closure, the kit-update ECO and version 2), then the whole `signoff run` of each level with the project's own checks beside it, at most two runs at a time (each written to `runs/signoff.csv` in rows of its name); `RELEASE=1` applies the release bars instead of recording. Where version 2's database cannot be built, the other two levels are still signed off, and make fails and says so |
 | `make eco-kit` | The kit-update ECO on the final database, in `build/amrum_spf_eco/`: extraction with the update's rules, banned cells swapped, slew, hold and setup repaired, new cells placed and routed only where swaps leave a miss |
