@@ -172,3 +172,8 @@ routed database with the route stage's extraction, read at FF:
   51 loads at their fastest twins raise the slew to 341.7 ps.
 - On the route stage's extraction, 3 nets exceed 288 ps (the 10% margin),
   42 exceed 256 ps (20%) and 68 exceed 240 ps (25%).
+- The swaps that the ECO stage of commit 13ca98b makes after its route, cut
+  out of the stage script and run on r34's ECO database (a session on two
+  threads, 50 min): 1 slew, 15 setup and 0 hold swaps; 3 pins of net729 stay
+  0.7 ps over the slew limit; setup +11.8 ps at SS (+6.4 ps on the kit
+  update's extraction), hold +4.8 ps.
