@@ -952,10 +952,13 @@ build folder of its own:
    place and an ``INVx1`` to the smallest allowed inverter;
 #. swap threshold voltages for slew, setup and hold, as the first closure's
    ECO stage does, with 5 ps of setup and hold on the update's extraction;
-#. only if a miss or a resized cell is left, repair with new cells on an
-   incremental global route, place the new and resized cells with every
-   other cell locked, and route again only the nets whose pins changed and
-   those of the cells beside them;
+#. only if a miss or a resized cell is left, repair slew to a quarter below
+   the limit, then hold and setup, with new cells, timing existing nets on
+   the extraction and new ones on the wire-load estimate; place the new and
+   resized cells with every other cell locked; remove every wire and route
+   the whole design again, globally and in detail, as the route stage does;
+   then swap threshold voltages once more, in the same order and with the
+   same margins, on the extraction of that route;
 #. write the database, netlist, DEF and GDS, and extract and time the result.
 
 Its sign-off configuration gives each corner the update's extraction rules

@@ -9,7 +9,7 @@ ECO_BUILD_DIR ?= build/$(DESIGN)_eco
 ECO_KIT_UPDATE_DIR := $(ECO_BUILD_DIR)/kit_update
 ECO_STAMPS := $(ECO_BUILD_DIR)/stamps
 ECO_FILES := $(addprefix $(ECO_BUILD_DIR)/final.,odb def v spef gds)
-ECO_THREADS ?= 4
+ECO_THREADS ?= 12
 
 eco-kit: $(ECO_FILES)
 

@@ -140,27 +140,23 @@ set swaps_only [expr {![llength $resized] && [dict get $figures slew] == 0 && [d
 
 # Repair slew, capacitance and fanout, then hold, then setup, with new and resized cells
 # Only when the swaps or a resized banned cell left a miss. Hold takes the kit's HB delay cells,
-# barred elsewhere, as in the earlier stages.
+# barred elsewhere, as in the earlier stages. As in the routed-database ECO of the first closure,
+# the repair times existing nets on the extraction read above and new nets on the wire-load
+# estimate: an incremental global route started in a session that has not routed globally routes
+# no net, so it frames nothing here. The whole design is routed again after the repair, which
+# moves every wire, so slew is repaired to a quarter below the limit and the swaps after the
+# route take what is left.
 set rerouted 0
 if {!$swaps_only} {
-    # Record each signal net's pins
-    set net_pins [dict create]
-    foreach net [$block getNets] {
-        dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-    }
-
-    # Repair on an incremental global route
-    set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
     remove_fillers
-    global_route -start_incremental
-    repair_design_rules
+    repair_design_rules 25
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
     set_dont_use $dont_use_cells
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 
     # Find the new and resized cells
-    # A threshold-voltage swap keeps its outline and wiring, so only these are placed and routed.
+    # A threshold-voltage swap keeps its outline and wiring, so only these are placed again.
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -190,90 +186,28 @@ if {!$swaps_only} {
         $inst setPlacementStatus PLACED
     }
 
-    # Collect the nets to route again
-    # These are the nets whose pins changed, where a buffer went in or out, and the nets of the
-    # changed cells, whose old wires end on pins that moved or no longer exist. A new or wider cell
-    # can also take the access points of a neighbour's pin, and the router then stops on a net that
-    # the repair did not touch (DRT-1231), so the nets of every cell within a micron of a changed
-    # cell, in its row and the rows beside it, are routed again too.
-    set near [ord::microns_to_dbu 1.0]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set by_row [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        dict lappend by_row [expr {[[$inst getBBox] yMin] / $row_height}] $inst
-    }
-    set neighbours [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $near}]
-        set x1 [expr {[$box xMax] + $near}]
-        set row [expr {[$box yMin] / $row_height}]
-        foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-            if {![dict exists $by_row $r]} continue
-            foreach other [dict get $by_row $r] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
-                dict set neighbours [$other getName] $other
-            }
-        }
-    }
-    set touched [dict create]
+    # Route the whole design again from a new global route
+    # Every wire is removed and the design is routed globally and in detail as in the route stage,
+    # with its layers and adjustments, which gives the new nets their guides. Routing only the
+    # changed nets and their neighbours over the old wires left markers on the upper clock tree's
+    # double-spacing nets in the first closure's ECO.
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set name [$net getName]
-        set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-        if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} {
-            dict set touched $name $net
-        }
-    }
-    foreach inst [concat $changed [dict values $neighbours]] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            dict set touched [$net getName] $net
-        }
-    }
-    puts "eco_kit: [llength $changed] new or resized cells, [dict size $neighbours] cells beside them"
-
-    # Remove the old wires and route the nets again
-    dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr rerouted
         }
     }
-    global_route -end_incremental -congestion_report_file $report_dir/eco_kit_congestion.rpt
+    puts "eco_kit: the wires of $rerouted nets removed, [llength $changed] cells new or resized"
+    set_routing_layers -signal M2-[lindex $signal_layers 1] -clock M5-[lindex $signal_layers 1]
+    set_global_routing_layer_adjustment M2-[lindex $signal_layers 1] 0.25
+    set_global_routing_layer_adjustment M6 0.05
+    global_route -congestion_iterations 100 -congestion_report_file $report_dir/eco_kit_congestion.rpt -verbose
     if {[info exists ::env(ECO_KIT_ROUTE)] && !$::env(ECO_KIT_ROUTE)} {
-        error "eco_kit: stopped before the detailed route of [dict size $touched] nets, as ECO_KIT_ROUTE=0 asks"
+        error "eco_kit: stopped before the detailed route, as ECO_KIT_ROUTE=0 asks"
     }
-
-    # Route, and again with the nets of any pin that the router finds without access
-    # The router can stop in its first iteration on a pin of an untouched cell next to the ECO's
-    # cells (DRT-1231). The nets of that pin's cell lose their wires too, and the route starts
-    # again, up to five times.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report_dir/eco_kit_drc.rpt -droute_end_iter 64 -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {$attempt >= 5 || ![llength $pins]} {
-            error "eco_kit: detailed route failed on attempt $attempt: $message"
-        }
-        foreach {line pin} $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} { error "eco_kit: no instance for pin $pin" }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                dict set touched [$net getName] $net
-                puts "eco_kit: attempt $attempt stopped at $pin without access, [$net getName] routed again"
-            }
-        }
-    }
-    set rerouted [dict size $touched]
+    detailed_route -output_drc $report_dir/eco_kit_drc.rpt -droute_end_iter 64 -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco_kit: detailed route left $violations violations"
 
@@ -285,9 +219,22 @@ if {!$swaps_only} {
     filler_placement $fillers
     global_connect
     check_placement -verbose
+    write_db $build_dir/eco_kit_routed.odb
     if {$violations} {
         error "eco_kit: the detailed route left $violations violations, listed in $report_dir/eco_kit_drc.rpt"
     }
+
+    # Swap again on the new route's own extraction
+    # The repair timed the new nets on estimates and the route changed every wire, so the swaps
+    # run once more, with the same margins and order, on the routed result's extraction. A swap
+    # moves no wire, so the extraction stays exact; the swaps are counted below with the rest.
+    annotate_spef [extract_spef $build_dir/eco_kit_routed.odb eco_kit_routed]
+    set late_slew_swaps [swap_for_slew $eco_hold_margin]
+    set late_setup_swaps [swap_for_setup $eco_setup_margin $eco_hold_margin]
+    set late_hold_swaps [swap_for_hold $eco_hold_margin $eco_hold_setup_margin]
+    set figures [eco_figures]
+    puts [format "eco_kit after the route: %d slew, %d setup and %d hold swaps; then %d slew, %d capacitance and %d fanout pins over, setup %.1f ps, hold %.1f ps" \
+        $late_slew_swaps $late_setup_swaps $late_hold_swaps {*}[dict values $figures]]
 }
 
 # Count the added, removed and resized instances

@@ -203,7 +203,7 @@ counts as signed off.
 | `make eco` | Slew, hold and setup repair on the routed database, on extracted parasitics (setup on the kit update's extraction too): threshold-voltage swaps of gates and registers first, which move no wire, then, for what the swaps leave, new or resized cells (slew repaired to 25% below its limit) and a new global and detailed route of the whole design, after which the swaps run again on the new route's extraction |
 | `make finish` | Final database, netlist, extraction and GDS, from the ECO stage's database |
 | `make signoff` | Every level's database to GDS (the first closure, the kit-update ECO and version 2), then the whole `signoff run` of each level with the project's own checks beside it, at most two runs at a time (each written to `runs/signoff.csv` in rows of its name); `RELEASE=1` applies the release bars instead of recording. Where version 2's database cannot be built, the other two levels are still signed off, and make fails and says so |
-| `make eco-kit` | The kit-update ECO on the final database, in `build/amrum_spf_eco/`: extraction with the update's rules, banned cells swapped, slew, hold and setup repaired, new cells placed and routed only where swaps leave a miss |
+| `make eco-kit` | The kit-update ECO on the final database, in `build/amrum_spf_eco/`: extraction with the update's rules, banned cells swapped, slew, hold and setup repaired, and where swaps leave a miss, new cells placed and the whole design routed again, then swaps again on that route's extraction (12 threads, `ECO_THREADS`) |
 | `make eco-counts`, `make eco-clock-report`, `make eco-scan-sim` | The ECO's added, removed, resized and banned instances against the frozen database (fails at 15%); its clock report on the update's extraction; a shift through every chain of its database |
 | `make v2-sources`, `make v2-synth` | Version 2's patched copies of the RTL, bench, model and cases with its design description, in `build/amrum_spf_v2/src/`; the patched RTL synthesized once as the ECO's reference |
 | `make v2-repair`, `make v2-route`, `make v2-timing` | The version-2 ECO on the kit-update level's final database: cones copied, scan, clock leaves, placement and repair on the global route; then the route of the changed nets; then threshold-voltage swaps on the routed extraction and the final views |
