@@ -20,7 +20,9 @@ locked limits) signed off both levels again with the same figures; its run
 did not write the views. All of these are of the RTL before commit 1e04bb6.
 The RTL of commit 71e9193 gates ``in_ready`` and ``hit_valid`` with the core
 reset synchronizer itself (Amrum-SPF specification, Resets and modes) and
-changes no port; no layout of it exists yet. Run r33 built the first level
+changes no port. Run r35 laid out the first level from it and signed it off
+(SIGNOFF PASS ``amrum_spf``); the kit-update level and the timing views of
+that RTL have not been built yet. Run r33 built the first level
 from the intermediate RTL of commit 1e04bb6, and where a figure here comes
 from r33 it says so. The block is delivered at two levels: ``amrum_spf``, the first
 closure on the installed kit, and ``amrum_spf_eco``, the same layout re-closed

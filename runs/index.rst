@@ -7,8 +7,8 @@ setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
 placement estimates. A dash means the stage was not reached.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``; the one committed
-holds r21's whole runs of both levels, ``amrum_spf`` and ``amrum_spf_eco``, and
-r32's whole run of ``amrum_spf_v2``, in rows of their names.
+holds r35's whole run of ``amrum_spf`` (on the RTL of commit 71e9193), r21's
+of ``amrum_spf_eco`` and r32's of ``amrum_spf_v2``, in rows of their names.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +383,13 @@ r32's whole run of ``amrum_spf_v2``, in rows of their names.
      - 0 router markers after 8 iterations of the ECO stage's route; deck passes (sign-off)
      - 8,476.8
      - :doc:`r34_one_reset_sync`
+   * - r35
+     - dd0358c, 4f07838
+     - first level from the RTL with one core reset synchronizer: ECO stage with a 25% slew margin before its whole-design route and swaps after it; whole sign-off PASS; what-if -14.8 ps; kit-update ECO started
+     - +2.2 (sign-off, SS)
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers after 8 iterations of the ECO stage's route; deck passes (sign-off)
+     - 8,485.7
+     - :doc:`r35_eco_slew_margin`

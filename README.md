@@ -27,25 +27,28 @@ the updated kit (banned cells, wire capacitance raised by 10% on M1 to M4 and
 functional ECO on the released layout of `amrum_spf_eco`. Only SIGNOFF PASS
 from the `signoff` command counts as signed off.
 
-**Status: the RTL changed at commit 71e9193, and no level is signed off on
-it yet.** Since that commit `rst_core_n` has one synchronizer, whose output
+**Status: the RTL changed at commit 71e9193; on it the first level is
+signed off (run r35, SIGNOFF PASS amrum_spf), the other two levels are not
+yet.** Since that commit `rst_core_n` has one synchronizer, whose output
 gates `in_ready` and `hit_valid` as well as resetting the logic behind them,
 so that both go into reset at the same edge (specification, Resets and
-modes); before it, the port gates had synchronizers of their own. Run r34
-(`runs/r34_one_reset_sync.rst`) laid out the first level from this RTL,
-with the ECO stage of commit cefe3fb, which routes the whole design again
-after new cells. Its whole sign-off run gave **SIGNOFF FAIL amrum_spf on electrical alone**:
-27 checks passed, crossings (8 of 8), timing, DRC, LVS and gate simulation
-among them, and 10 pins of one net are up to 4.3 ps over the 320 ps slew
-limit. The ECO stage's new route made that net slower than the route that
-its repair had read; the same route left the kit update's what-if at
--3.9 ps. Since then the ECO stage repairs slew to 25% below the limit
-before its new route and swaps threshold voltages again on the extraction
-of that route (specification, Clocking, Guard band for the kit update); this form of the stage has
-not yet run through its route, so no result of it stands.
-The kit-update level and version 2 were not built from this RTL. The
-signed-off databases below are of the RTL before commit 1e04bb6, and nothing
-of them has been carried over.
+modes); before it, the port gates had synchronizers of their own. Run r35
+(`runs/r35_eco_slew_margin.rst`) laid out the first level from this RTL with
+the ECO stage of commit 13ca98b, which repairs slew to 25% below the limit
+before routing the whole design again and swaps threshold voltages again on
+the extraction of that route; its whole sign-off run gave **SIGNOFF PASS
+amrum_spf** (28 checks passed; setup +2.2 ps and hold +4.6 ps), and its
+figures are the `amrum_spf` row of `runs/signoff.csv`. The project's checks
+of that database passed except the kit update's what-if, which missed setup
+by 14.8 ps at SS on `u_hit_queue.hit_data[*]` from `hit_ready` (the guard
+band of +15 ps missed too), and the clock report, which met every limit but
+missed the 72 ps skew guard at SS by 1.7 ps. The kit-update level has not
+been signed off on this RTL: its ECO (commit 4f07838, which now also routes
+the whole design again where swaps leave a miss) ran on r35's database but
+gave no signed-off result in that run (its record says how far it went).
+Version 2 was not built from this RTL. The signed-off databases of the
+kit-update level and version 2 below are of the RTL before commit 1e04bb6,
+and nothing of them has been carried over.
 
 Release 1.1, `make signoff RELEASE=1` in a clean clone of 7524c74 beside the
 locked limits, with an empty build folder and nothing else on the machine,
@@ -87,7 +90,7 @@ cause of r24's difference is not known.
 
 ## Targets and results
 
-Figures are from release 1.0 (commit 70fd01e), and release 1.1 (commit 7524c74) gave the same, both on the RTL before commit 1e04bb6 (the figures of runs r33 and r34 on later RTL are in their records): the whole sign-off runs of
+Figures are from release 1.0 (commit 70fd01e), and release 1.1 (commit 7524c74) gave the same, both on the RTL before commit 1e04bb6 (the figures of runs r33 to r35 on later RTL are in their records; r35's sign-off figures of the first level are also in `runs/signoff.csv`): the whole sign-off runs of
 both levels under the release bars and the project's checks that it ran on
 the same databases. Every figure equals r21's (stages at 6077226, sign-off at
 8683181), whose record the release was compared with. The guard band is the first closure's
