@@ -94,3 +94,28 @@ update's extraction it read 4 slew pins over, setup -4.7 ps and hold
 swap mended setup, so it repaired (67 slew misses at the 25% margin, 86
 buffers on 62 nets, 6 resized, 1 hold buffer; 93 cells new or resized),
 removed the wires of 44,505 nets and routed the whole design again.
+
+Reads of the result outside make
+--------------------------------
+
+Two OpenROAD sessions on r35's final database and the what-if's extraction
+(the kit update's rules), each reading the functional constraints before the
+parasitics:
+
+- with the slow corner alone, as ``make whatif`` loads it: worst setup
+  -14.8 ps at ``u_hit_queue.hit_data[50]``, the ``hit_ready`` input delay
+  taken from the clock pin of ``u_lane[3].u_ctrl.result_word[28]`` (315.5 ps
+  of insertion);
+- with both corners loaded, as the ECO stages load them, reported at SS:
+  -4.7 ps at the same endpoint along the same data path and capture clock,
+  the input delay now taken from a leaf of ``u_window_and.cand_clk``
+  (305.4 ps).
+
+The port delays are set at the mean clock arrival (``at_mean_arrival`` in
+the functional constraints), and the register that serves as the reference
+differs with the corners loaded, so a session with both corners reads the
+hit and stream ports about 10 ps more optimistically at SS than a session
+with the slow corner alone. The ECO stages make their setup decisions in a
+two-corner session, which explains the difference between the stages'
+readings (-2.1 and -4.7 ps) and the what-if's (-14.8 ps). The stages were
+not changed in this run.
