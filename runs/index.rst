@@ -385,7 +385,7 @@ of ``amrum_spf_eco`` and r32's of ``amrum_spf_v2``, in rows of their names.
      - :doc:`r34_one_reset_sync`
    * - r35
      - dd0358c, 4f07838
-     - first level from the RTL with one core reset synchronizer: ECO stage with a 25% slew margin before its whole-design route and swaps after it; whole sign-off PASS; what-if -14.8 ps; kit-update ECO started
+     - first level from the RTL with one core reset synchronizer: ECO stage with a 25% slew margin before its whole-design route and swaps after it; whole sign-off PASS; what-if -14.8 ps; kit-update ECO routed clean, its sign-off stopped with slack failed (-8.7 ps at SS)
      - +2.2 (sign-off, SS)
      - 0
      - +4.6

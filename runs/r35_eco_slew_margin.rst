@@ -93,7 +93,31 @@ update's extraction it read 4 slew pins over, setup -4.7 ps and hold
 +4.0 ps, and no banned instance; 2 slew swaps cleared the slew pins and no
 swap mended setup, so it repaired (67 slew misses at the 25% margin, 86
 buffers on 62 nets, 6 resized, 1 hold buffer; 93 cells new or resized),
-removed the wires of 44,505 nets and routed the whole design again.
+removed the wires of 44,505 nets and routed the whole design again. The
+global route had no overflow; the detailed route ended with 0 markers after
+7 iterations (20,171, 2,862, 2,031, 56, 5, 5, 0), 84 min on 12 threads,
+31.2 GB peak, beside the first level's sign-off for its first half. The
+swaps on the new route's extraction were 1 slew, 0 setup and 16 hold; the
+stage then read 0 slew, capacitance and fanout pins over, **setup -4.2 ps**
+and hold +4.0 ps on the update's extraction, with both corners loaded, and
+counted 87 added, 0 removed and 25 resized instances. It wrote the database,
+DEF, netlist, extraction and GDS at 21:07. The repair did not reach the
+stage's 5 ps setup margin, and the stage ends on its figures without failing
+on them. The level's sign-off run (``make signoff-eco-level``, ``SIGNOFF_JOBS=6``)
+started at 21:07 and was stopped at 21:28, before its verdict, by the end of
+the session. By then: lock, size, design, structure, bench, coverage, equiv,
+rtl, frozen, placement, crossings (8 of 8), LVS, grid, parasitics,
+electrical, corners and power passed; **slack failed** (35 of 36 items):
+``setup/func/SS`` -8.7 ps, ``hit_ready`` to ``u_hit_queue.hit_data[50]``,
+2 of 31,238 endpoints, 11.6 ps in all. DRC, routing, IR, gate simulation,
+mutants and the rest had not reported. The project's checks beside it:
+``eco-counts`` passed (87 added, 0 removed, 25 resized: 112 of 42,675,
+0.26%; no banned instance), ``eco-clock-report`` passed at every corner
+(insertion 341.1 / 274.4 / 250.5 ps, skew 74.8 / 57.4 / 60.3 ps at SS / TT /
+FF; the guards of 340 and 72 ps missed at SS) and ``eco-scan-sim`` passed
+(all 8 chains). The slack miss is the one that the two-corner reading below
+hides from the stage: it read -4.2 ps where a slow-corner session reads
+about 10 ps worse.
 
 Reads of the result outside make
 --------------------------------

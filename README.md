@@ -44,8 +44,10 @@ by 14.8 ps at SS on `u_hit_queue.hit_data[*]` from `hit_ready` (the guard
 band of +15 ps missed too), and the clock report, which met every limit but
 missed the 72 ps skew guard at SS by 1.7 ps. The kit-update level has not
 been signed off on this RTL: its ECO (commit 4f07838, which now also routes
-the whole design again where swaps leave a miss) ran on r35's database but
-gave no signed-off result in that run (its record says how far it went).
+the whole design again where swaps leave a miss) ran on r35's database,
+routed clean and read setup -4.2 ps on the update's extraction; that
+level's sign-off run was stopped before its verdict, with slack already
+failed (setup -8.7 ps at SS, `hit_ready` to `u_hit_queue.hit_data[50]`).
 Version 2 was not built from this RTL. The signed-off databases of the
 kit-update level and version 2 below are of the RTL before commit 1e04bb6,
 and nothing of them has been carried over.
