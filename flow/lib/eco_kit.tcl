@@ -43,8 +43,19 @@ proc extract_spef {database name} {
         openroad -no_init -exit flow/lib/kit_update_extract.tcl >@ stdout 2>@ stderr
     return $spef
 }
+# The functional constraints are read again between two readings of the parasitics, as sign-off
+# reads them: the port budgets count from the mean clock arrival at the registers, taken when the
+# constraints are read, and a port load set by them is timed wrongly until the parasitics are read
+# again. Read before the parasitics, the reference register is taken on unextracted wires: on the
+# result of r35's kit-update ECO, a slow-corner session read the hit port's setup at -21.5 ps that
+# way and at -8.7 ps in this order, as sign-off did; with both corners loaded this order reads
+# -7.9 ps, inside the setup margin below.
 proc annotate_spef {spef} {
-    global corners
+    global corners sdc_func
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    foreach sdc $sdc_func { read_constraints $sdc }
     foreach corner $corners {
         read_spef -corner $corner $spef
     }
@@ -121,9 +132,12 @@ puts "eco_kit: $banned_swaps banned instances swapped in place, [llength $resize
 
 # Margins of the ECO
 # The extraction read here is the one that sign-off uses, so setup and hold keep 5 ps each. A cell
-# slowed for hold keeps 10 ps of setup through it.
+# slowed for hold keeps 10 ps of setup through it. The repair with new cells ahead of the whole
+# design's new route keeps 15 ps of setup, because that route moves every wire: in r35 the worst
+# hit port path lost 8 ps between the repair's reading (+3.8 ps) and the routed extraction's.
 set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_route_setup_margin 15
 set eco_hold_setup_margin 10
 
 # Swap threshold voltages first
@@ -153,7 +167,7 @@ if {!$swaps_only} {
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
     set_dont_use $dont_use_cells
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    repair_timing -setup -setup_margin $eco_route_setup_margin -skip_last_gasp
 
     # Find the new and resized cells
     # A threshold-voltage swap keeps its outline and wiring, so only these are placed again.
