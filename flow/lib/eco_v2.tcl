@@ -725,9 +725,7 @@ if {$from_step <= 8} {
     # released driver keeps less than 20 ps over the setup margin on step 7's parasitics get a tap
     # below. The taps go in before the global route, since a tap made after the SPEF is read
     # stops the repair (EST-0104).
-    foreach corner $corners {
-        read_spef -corner $corner $build_dir/clock/eco_4_place.spef
-    }
+    annotate_with_constraints $build_dir/clock/eco_4_place.spef
     set new_set [dict create]
     foreach inst [new_cells] { dict set new_set [$inst getName] 1 }
     set critical_nets {}
@@ -771,9 +769,7 @@ if {$from_step <= 8} {
     write_stubs $grown [kit_wire_rc $kit_update_dir/setRC.tcl] $build_dir/eco_v2_groute_stubs.txt
     merge_spef $build_dir/eco_v2_groute_nets.txt $start_spef $build_dir/eco_v2_groute_estimate_[lindex $corners 0].spef \
         $build_dir/eco_v2_groute.spef $build_dir/eco_v2_groute_stubs.txt
-    foreach corner $corners {
-        read_spef -corner $corner $build_dir/eco_v2_groute.spef
-    }
+    annotate_with_constraints $build_dir/eco_v2_groute.spef
     puts "eco_v2: [dict size $touched] changed nets routed globally, [dict size $grown] of them timed on their extraction"
 
     set figures_before [repair_figures]

@@ -5,6 +5,21 @@ proc elapsed {start} {
     return [format "%.0f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
+# Read a SPEF at every corner, the functional constraints again, and the SPEF again
+# This is sign-off's order. The port budgets count from the mean clock arrival at the registers,
+# which the constraints take when they are read, so they are read on the parasitics that the
+# timing uses; a port load that they set is timed wrongly until the parasitics are read again.
+proc annotate_with_constraints {spef} {
+    global corners sdc_func
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    foreach sdc $sdc_func { read_constraints $sdc }
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
 # Reference netlist
 
 # Map a net or instance name of the reference netlist to the database's form

@@ -285,9 +285,7 @@ check_antennas -report_file $report_dir/eco_v2_route_antennas.rpt
 # Extract the result with the kit update's rules in a session of its own and time it
 exec env EXTRACT_DB=$build_dir/eco_6_routed.odb EXTRACT_SPEF=$build_dir/eco_6_routed.spef KIT_UPDATE_DIR=$kit_update_dir \
     openroad -no_init -exit flow/lib/kit_update_extract.tcl >@ stdout 2>@ stderr
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco_6_routed.spef
-}
+annotate_with_constraints $build_dir/eco_6_routed.spef
 report_stage eco_v2_routed
 foreach corner $corners {
     puts [format "eco_v2_route: %s setup %.1f ps, hold %.1f ps" $corner \

@@ -36,9 +36,7 @@ set_dont_use $dont_use_cells
 
 # Time the routed database on its extraction
 set routed_spef $build_dir/eco_6_routed.spef
-foreach corner $corners {
-    read_spef -corner $corner $routed_spef
-}
+annotate_with_constraints $routed_spef
 
 # Return the worst setup and hold slack at each corner and the setup endpoints below zero
 proc timing_figures {} {
@@ -220,9 +218,7 @@ write_verilog -remove_cells [list FILLER* TAPCELL*] $build_dir/final.v
 # Extract the final database with the kit update's rules in a session of its own and time it
 exec env EXTRACT_DB=$build_dir/final.odb EXTRACT_SPEF=$build_dir/final.spef KIT_UPDATE_DIR=$kit_update_dir \
     openroad -no_init -exit flow/lib/kit_update_extract.tcl >@ stdout 2>@ stderr
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/final.spef
-}
+annotate_with_constraints $build_dir/final.spef
 set figures_final [timing_figures]
 print_figures "final:" $figures_final
 report_stage eco_v2_final

@@ -20,9 +20,13 @@ foreach lib [concat $cell_libs(SS) $macro_libs] {
 }
 read_db $database
 
-# Read the functional constraints, then the parasitics
-# The SPEF is read after the SDC, because a port load set later is timed wrongly until the
-# parasitics are read again.
+# Read the parasitics, then the functional constraints, then the parasitics again
+# This is sign-off's order. The port budgets count from the mean clock arrival at the registers,
+# which the constraints take when they are read: read before the parasitics, they took it on
+# unextracted wires, and the kit-update ECO result of r35 read the hit port's setup at -21.5 ps
+# where this order and sign-off read -8.7 ps. The SPEF is read again because a port load set by
+# the constraints is timed wrongly until the parasitics are read again.
+read_spef $spef
 set ::clock_tree_built 1
 foreach sdc $sdc_func {
     read_constraints $sdc
