@@ -486,8 +486,10 @@ gated register sits nine to eleven cells below the clock pin and LVT buffers
 would put it near 480 ps at SS. Each macro clock pin hangs on a leaf buffer of
 its own, a sibling of the leaf buffer whose registers lie nearest the pin. The
 macro then sits at the same depth as its capture registers, which a tree of
-its own would not, and its load stays off their net. Useful skew is not used,
-since it cannot rescue the macro-to-flop paths within the insertion limit.
+its own would not, and its load stays off their net. The first closure uses no
+useful skew, since it cannot rescue the macro-to-flop paths within the
+insertion limit; the kit-update ECO may slow the leaves of registers captured
+from an input port (Kit update).
 
 Every leaf buffer that drives only register clock pins stands at the centroid
 of its registers, with the tree's dummy loads of its net beside it. The tree
@@ -947,13 +949,26 @@ layer's old and new value printed), and the banned list above. ``make
 eco-kit`` (``flow/lib/eco_kit.tcl``) then works on the frozen database in a
 build folder of its own:
 
-#. extract with the update's rules and time on that extraction at SS and FF;
+#. extract with the update's rules and time on that extraction at SS and FF,
+   reading the constraints again between two readings of each extraction,
+   as sign-off does, so that the port budgets count from the mean clock
+   arrival on extracted wires;
 #. swap every banned instance, an SLVT XOR2 or XNOR2 to its LVT twin in
    place and an ``INVx1`` to the smallest allowed inverter;
 #. swap threshold voltages for slew, setup and hold, as the first closure's
    ECO stage does, with 5 ps of setup and hold on the update's extraction;
+   where a path from an input port still misses the setup margin, the leaf
+   buffer that clocks its capture register may take a slower twin, if every
+   load of the leaf is a register's clock pin or a dummy load of the tree,
+   the endpoint gains, and the setup slack through the leaf's registers and
+   the hold slack at their inputs stay at the margins or where they were.
+   This is the only useful skew in the block: the hit output registers
+   (``hit_data``) sit on ungated leaves some 75 ps ahead of the mean clock
+   arrival from which the port budgets count, while the hit outputs that
+   they launch keep over 200 ps of setup at SS;
 #. only if a miss or a resized cell is left, repair slew to a quarter below
-   the limit, then hold and setup, with new cells, timing existing nets on
+   the limit, then hold and setup (setup to 15 ps, since the route that
+   follows moves every wire), with new cells, timing existing nets on
    the extraction and new ones on the wire-load estimate; place the new and
    resized cells with every other cell locked; remove every wire and route
    the whole design again, globally and in detail, as the route stage does;

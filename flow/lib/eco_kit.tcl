@@ -130,6 +130,100 @@ foreach inst [$block getInsts] {
 }
 puts "eco_kit: $banned_swaps banned instances swapped in place, [llength $resized] resized"
 
+# Repair setup from an input port by slowing the capture register's clock leaf
+# The port budgets count from the mean clock arrival at the registers. The hit output registers
+# (u_hit_queue.hit_data), loaded through a plain enable, hang on ungated leaves whose clock comes
+# some 75 ps before that mean at SS, so the hit_ready paths into them have the least time of any
+# port path, and every gate on them is SLVT already. A leaf buffer's slower twin delays every
+# register on its leaf by the same amount: the paths into them gain that time and the paths out of
+# them lose it (the hit_data outputs keep over 200 ps of setup at SS). On the kit-update result of
+# r35, with both corners loaded, the leaves of hit_data[50], [39] and [54] at RVT took the worst
+# setup from -7.9 to +5.4 ps, with the worst hold unchanged. Only endpoints whose worst path starts
+# at an input port are tried, and only leaf buffers whose every load is a register's clock pin or
+# one of the tree's dummy loads. A twin stays if the endpoint gains, the setup slack through each
+# register's outputs and the hold slack at its inputs stay at the margins or where they were, and
+# the design's worst setup and hold keep their floors. Returns the number of swaps kept.
+proc leaf_registers {driver} {
+    set registers {}
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net]} { return {} }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [pin_instance $load]
+        if {$inst eq "NULL"} { return {} }
+        set name [[$inst getMaster] getName]
+        if {[string match *DFF* $name] || [string match SDF* $name]} {
+            lappend registers [get_cells -of_objects $load]
+            continue
+        }
+        # The tree's dummy loads (clkload*) drive nothing and may stay on the leaf
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return {} }
+        }
+    }
+    return $registers
+}
+proc leaf_floors {registers leaf_net setup_margin hold_margin} {
+    set floors {}
+    foreach cell $registers {
+        foreach pin [get_pins -of_objects $cell] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net] || [get_full_name $net] eq $leaf_net} continue
+            set direction [get_property $pin direction]
+            if {$direction eq "output"} {
+                lappend floors $pin max [expr {min($setup_margin, [pin_slack $pin max])}]
+            } elseif {$direction eq "input"} {
+                lappend floors $pin min [expr {min($hold_margin, [pin_slack $pin min])}]
+            }
+        }
+    }
+    return $floors
+}
+proc leaf_floors_kept {floors} {
+    foreach {pin min_max floor} $floors {
+        if {[pin_slack $pin $min_max] < $floor - 0.05} { return 0 }
+    }
+    return 1
+}
+proc swap_leaves_for_setup {margin hold_margin} {
+    set kept 0
+    set tried [dict create]
+    foreach endpoint [failing_endpoints max $margin] {
+        if {[get_property $endpoint is_port]} continue
+        set path_end [endpoint_path $endpoint max]
+        if {$path_end eq ""} continue
+        set slack [get_property $path_end slack]
+        if {$slack >= $margin || ![get_property [get_property $path_end startpoint] is_port]} continue
+        set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_register_clock"]
+        if {[llength $clock_pins] != 1} continue
+        lassign [pin_driver [get_full_name $clock_pins]] leaf driver
+        if {$leaf eq "" || $leaf eq "NULL" || [dict exists $tried [$leaf getName]]} continue
+        dict set tried [$leaf getName] 1
+        if {![string match BUF* [[$leaf getMaster] getName]]} continue
+        set registers [leaf_registers $driver]
+        if {![llength $registers]} continue
+        set floors [leaf_floors $registers [get_full_name [get_nets -of_objects $driver]] $margin $hold_margin]
+        set design [design_floors $margin $hold_margin]
+        set before [$leaf getMaster]
+        set best $before
+        set best_slack $slack
+        foreach twin [vt_twins $leaf slower] {
+            vt_swap $leaf $twin
+            set now [endpoint_slack $endpoint max]
+            if {$now > $best_slack + 0.05 && [leaf_floors_kept $floors] && [design_kept $design]} {
+                set best $twin
+                set best_slack $now
+            }
+        }
+        vt_swap $leaf $best
+        if {$best ne $before} {
+            puts [format "eco swap: setup leaf %s %s -> %s (%s %.1f -> %.1f ps, %d registers on the leaf)" [$leaf getName] \
+                [$before getName] [$best getName] [get_full_name $endpoint] $slack $best_slack [llength $registers]]
+            incr kept
+        }
+    }
+    return $kept
+}
+
 # Margins of the ECO
 # The extraction read here is the one that sign-off uses, so setup and hold keep 5 ps each. A cell
 # slowed for hold keeps 10 ps of setup through it. The repair with new cells ahead of the whole
@@ -145,6 +239,7 @@ set eco_hold_setup_margin 10
 # every wire, so the parasitics read stay exact.
 set slew_swaps [swap_for_slew $eco_hold_margin]
 set setup_swaps [swap_for_setup $eco_setup_margin $eco_hold_margin]
+incr setup_swaps [swap_leaves_for_setup $eco_setup_margin $eco_hold_margin]
 set hold_swaps [swap_for_hold $eco_hold_margin $eco_hold_setup_margin]
 set figures [eco_figures]
 puts [format "eco_kit: %d slew, %d setup and %d hold swaps; then %d slew, %d capacitance and %d fanout pins over, setup %.1f ps, hold %.1f ps" \
@@ -245,6 +340,7 @@ if {!$swaps_only} {
     annotate_spef [extract_spef $build_dir/eco_kit_routed.odb eco_kit_routed]
     set late_slew_swaps [swap_for_slew $eco_hold_margin]
     set late_setup_swaps [swap_for_setup $eco_setup_margin $eco_hold_margin]
+    incr late_setup_swaps [swap_leaves_for_setup $eco_setup_margin $eco_hold_margin]
     set late_hold_swaps [swap_for_hold $eco_hold_margin $eco_hold_setup_margin]
     set figures [eco_figures]
     puts [format "eco_kit after the route: %d slew, %d setup and %d hold swaps; then %d slew, %d capacitance and %d fanout pins over, setup %.1f ps, hold %.1f ps" \
