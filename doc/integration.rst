@@ -21,14 +21,19 @@ did not write the views. All of these are of the RTL before commit 1e04bb6.
 The RTL of commit 71e9193 gates ``in_ready`` and ``hit_valid`` with the core
 reset synchronizer itself (Amrum-SPF specification, Resets and modes) and
 changes no port. Run r35 laid out the first level from it and signed it off
-(SIGNOFF PASS ``amrum_spf``); the kit-update level and the timing views of
-that RTL have not been built yet. Run r33 built the first level
+(SIGNOFF PASS ``amrum_spf``); run r36 re-closed the kit-update level on that
+database by four threshold-voltage swaps, two of them on clock leaf buffers
+of the ``hit_data`` registers (SIGNOFF PASS ``amrum_spf_eco``). The timing
+views of that RTL have not been written yet. Run r33 built the first level
 from the intermediate RTL of commit 1e04bb6, and where a figure here comes
 from r33 it says so. The block is delivered at two levels: ``amrum_spf``, the first
 closure on the installed kit, and ``amrum_spf_eco``, the same layout re-closed
 by ECO on the updated kit. In r21 the kit-update ECO changed no instance, so
-both levels have one netlist, one layout and one set of pins; their timing
-views differ by the update's extraction.
+both levels had one netlist, one layout and one set of pins. In r36 it
+changed four cells to other threshold voltages (two of them clock leaf
+buffers), which keep their outline, pins and wires: the levels share
+placement, wiring and pins, their netlists differ in those four masters, and
+their timing views also differ by the update's extraction.
 
 Version 2 of the block (``amrum_spf_v2``) is a functional ECO on the layout
 of ``amrum_spf_eco``. Its outline, pins, pin order and ports are those of

@@ -7,8 +7,9 @@ setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
 placement estimates. A dash means the stage was not reached.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``; the one committed
-holds r35's whole run of ``amrum_spf`` (on the RTL of commit 71e9193), r21's
-of ``amrum_spf_eco`` and r32's of ``amrum_spf_v2``, in rows of their names.
+holds r35's whole run of ``amrum_spf`` and r36's of ``amrum_spf_eco`` (both on
+the RTL of commit 71e9193), and r32's of ``amrum_spf_v2``, in rows of their
+names.
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +394,13 @@ of ``amrum_spf_eco`` and r32's of ``amrum_spf_v2``, in rows of their names.
      - 0 router markers after 8 iterations of the ECO stage's route; deck passes (sign-off)
      - 8,485.7
      - :doc:`r35_eco_slew_margin`
+   * - r36
+     - 2203fdd, ebce7ce
+     - kit-update level on r35's database: constraints read between two readings of the extraction, as sign-off does; two hit_data clock leaves slowed by threshold-voltage swaps; swaps alone (4 cells); sign-off PASS amrum_spf_eco; what-if of the first level -3.9 ps in the new order
+     - +5.4 (sign-off, SS)
+     - 0
+     - +4.0
+     - 0
+     - no new route; deck passes (sign-off)
+     - 8,485.7
+     - :doc:`r36_kit_update_leaf_swaps`

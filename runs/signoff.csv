@@ -20,21 +20,21 @@ amrum_spf,wire_length_um,524705
 amrum_spf_eco,bench_scan_bytes_per_cycle,8
 amrum_spf_eco,bench_workload_end_ns,20645.2
 amrum_spf_eco,bench_workload_start_ns,18769
-amrum_spf_eco,cell_area_um2,8469.13
+amrum_spf_eco,cell_area_um2,8485.68
 amrum_spf_eco,core_area_um2,63123.8
 amrum_spf_eco,die_area_um2,65449.6
-amrum_spf_eco,excepted_endpoints,7594
+amrum_spf_eco,excepted_endpoints,7586
 amrum_spf_eco,exceptions,14
-amrum_spf_eco,hold_slack_ns,0.006934
+amrum_spf_eco,hold_slack_ns,0.004013
 amrum_spf_eco,max_delays_ns,0.909
 amrum_spf_eco,multicycles,4
 amrum_spf_eco,period_ns,0.909
-amrum_spf_eco,power_mw,120.402
+amrum_spf_eco,power_mw,120.36
 amrum_spf_eco,scan_gbps,70.407
-amrum_spf_eco,setup_slack_ns,0.007243
-amrum_spf_eco,synth_cells,40415
-amrum_spf_eco,timed_endpoints,62693
-amrum_spf_eco,wire_length_um,519968
+amrum_spf_eco,setup_slack_ns,0.005359
+amrum_spf_eco,synth_cells,40398
+amrum_spf_eco,timed_endpoints,62685
+amrum_spf_eco,wire_length_um,524705
 amrum_spf_v2,bench_scan_bytes_per_cycle,8
 amrum_spf_v2,bench_workload_end_ns,20675.2
 amrum_spf_v2,bench_workload_start_ns,18799

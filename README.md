@@ -28,29 +28,30 @@ functional ECO on the released layout of `amrum_spf_eco`. Only SIGNOFF PASS
 from the `signoff` command counts as signed off.
 
 **Status: the RTL changed at commit 71e9193; on it the first level is
-signed off (run r35, SIGNOFF PASS amrum_spf), the other two levels are not
-yet.** Since that commit `rst_core_n` has one synchronizer, whose output
-gates `in_ready` and `hit_valid` as well as resetting the logic behind them,
-so that both go into reset at the same edge (specification, Resets and
-modes); before it, the port gates had synchronizers of their own. Run r35
-(`runs/r35_eco_slew_margin.rst`) laid out the first level from this RTL with
-the ECO stage of commit 13ca98b, which repairs slew to 25% below the limit
-before routing the whole design again and swaps threshold voltages again on
-the extraction of that route; its whole sign-off run gave **SIGNOFF PASS
-amrum_spf** (28 checks passed; setup +2.2 ps and hold +4.6 ps), and its
-figures are the `amrum_spf` row of `runs/signoff.csv`. The project's checks
-of that database passed except the kit update's what-if, which missed setup
-by 14.8 ps at SS on `u_hit_queue.hit_data[*]` from `hit_ready` (the guard
-band of +15 ps missed too), and the clock report, which met every limit but
-missed the 72 ps skew guard at SS by 1.7 ps. The kit-update level has not
-been signed off on this RTL: its ECO (commit 4f07838, which now also routes
-the whole design again where swaps leave a miss) ran on r35's database,
-routed clean and read setup -4.2 ps on the update's extraction; that
-level's sign-off run was stopped before its verdict, with slack already
-failed (setup -8.7 ps at SS, `hit_ready` to `u_hit_queue.hit_data[50]`).
-Version 2 was not built from this RTL. The signed-off databases of the
-kit-update level and version 2 below are of the RTL before commit 1e04bb6,
-and nothing of them has been carried over.
+signed off (run r35, SIGNOFF PASS amrum_spf) and so is the kit-update level
+(run r36, SIGNOFF PASS amrum_spf_eco); version 2 is not yet.** Since that
+commit `rst_core_n` has one synchronizer, whose output gates `in_ready` and
+`hit_valid` as well as resetting the logic behind them, so that both go into
+reset at the same edge (specification, Resets and modes); before it, the
+port gates had synchronizers of their own. Run r35
+(`runs/r35_eco_slew_margin.rst`) laid out the first level from this RTL; its
+whole sign-off run gave **SIGNOFF PASS amrum_spf** (28 checks passed; setup
++2.2 ps and hold +4.6 ps). Run r36 (`runs/r36_kit_update_leaf_swaps.rst`)
+re-closed the kit-update level on r35's database with the ECO of commit
+ebce7ce, which now times each extraction in sign-off's order (extraction,
+constraints, extraction) and may slow the clock leaf of a register captured
+from an input port: four threshold-voltage swaps, two of them on leaf
+buffers of the `hit_data` registers, and no new cell or wire. Its whole
+sign-off run gave **SIGNOFF PASS amrum_spf_eco** (29 checks passed; setup
++5.4 ps, hold +4.0 ps). The figures of both runs are the `amrum_spf` and
+`amrum_spf_eco` rows of `runs/signoff.csv`. The project's checks of both
+databases passed except two guards of the first closure, which are its own
+targets and not limits: the kit update's what-if on the first level misses
+setup by 3.9 ps at SS (guard +15 ps), on `u_hit_queue.hit_data[*]` from
+`hit_ready`, and the clock skew at SS misses the 72 ps guard by 1.7 ps
+(first level) and 1.1 ps (kit-update level), with the 80 ps limit met.
+Version 2 is being built from this RTL; its signed-off database below is of
+the RTL before commit 1e04bb6.
 
 Release 1.1, `make signoff RELEASE=1` in a clean clone of 7524c74 beside the
 locked limits, with an empty build folder and nothing else on the machine,
