@@ -33,22 +33,23 @@ start = "$eco/final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 reason = "version 2 is a functional ECO on the kit-update level's routed database, and only its own cells may differ"
 # The ECO's own cells: the eco_v2_ prefix, the new registers under the reference's names, and the
-# released gates of the old read_local cones that it removes once they have no load (the ECO
-# lists them in build/amrum_spf_v2/reports/eco_v2_removed.txt)
+# released gates of the old read_local cones that it removes once they have no load. The ECO
+# lists them in build/amrum_spf_v2/reports/eco_v2_removed.txt, whose names follow the synthesis of
+# the released RTL; the names below are that report's from run r36, on the RTL of commit 71e9193.
 except = [
     "eco_v2_*",
     "u_stream_in.stall$*", "u_regs.stall_seen*", "u_regs.is_stall_cycles*", "u_regs.stall_cycles*",
-    "_47403_", "_47404_", "_47405_", "_47409_", "_47410_", "_47411_", "_47412_", "_47413_",
-    "_47414_", "_47415_", "_47418_", "_47419_", "_47420_", "_47421_", "_47422_", "_47423_",
-    "_47424_", "_47425_", "_47427_", "_47428_", "_47429_", "_47430_", "_47431_", "_47432_",
-    "_47433_", "_47434_", "_47435_", "_47436_", "_47438_", "_47439_", "_47440_", "_47441_",
-    "_47442_", "_47443_", "_47444_", "_47445_", "_47446_", "_47447_", "_47448_", "_47449_",
-    "_47450_", "_47451_", "_47452_", "_47453_", "_49057_", "_49059_", "_49060_", "_49061_",
-    "_49062_", "_49063_", "_49064_", "_49065_", "_49066_", "_49067_", "_49068_", "_49069_",
-    "_49070_", "_49071_", "_49072_", "_49073_", "_49074_", "_49075_", "_49076_", "_49077_",
-    "_49078_", "_49079_", "_49080_", "_49081_", "_49082_", "_49083_", "_49084_", "_49085_",
-    "_49086_", "_49087_", "_49088_", "_49089_", "_49090_", "_49091_", "_49092_", "_49093_",
-    "_49124_", "_49125_", "_49126_", "_49153_", "_49154_", "load_slew1183", "load_slew1191",
+    "_47378_", "_47379_", "_47380_", "_47384_", "_47385_", "_47386_", "_47387_", "_47388_",
+    "_47389_", "_47390_", "_47393_", "_47394_", "_47395_", "_47396_", "_47397_", "_47398_",
+    "_47399_", "_47400_", "_47402_", "_47403_", "_47404_", "_47405_", "_47406_", "_47407_",
+    "_47408_", "_47409_", "_47410_", "_47411_", "_47413_", "_47414_", "_47415_", "_47416_",
+    "_47417_", "_47418_", "_47419_", "_47420_", "_47421_", "_47422_", "_47423_", "_47424_",
+    "_47425_", "_47426_", "_47427_", "_47428_", "_49032_", "_49034_", "_49035_", "_49036_",
+    "_49037_", "_49038_", "_49039_", "_49040_", "_49041_", "_49042_", "_49043_", "_49044_",
+    "_49045_", "_49046_", "_49047_", "_49048_", "_49049_", "_49050_", "_49051_", "_49052_",
+    "_49053_", "_49054_", "_49055_", "_49056_", "_49057_", "_49058_", "_49059_", "_49060_",
+    "_49061_", "_49062_", "_49063_", "_49064_", "_49065_", "_49066_", "_49067_", "_49068_",
+    "_49099_", "_49100_", "_49101_", "_49128_", "_49129_", "wire1154", "wire1157", "wire1160",
 ]
 
 # Judge the static IR drop at SS, as the specification's power grid section sets it
