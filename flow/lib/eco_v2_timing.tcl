@@ -85,12 +85,23 @@ proc worst_endpoint_slack {endpoint min_max} {
 
 # Return the cells of a path that a swap may touch, launch side first, each as a list of its
 # instance and its output pin
-# The launch register is left out: it is a released register of the tree's sinks. The capturing
-# register is added last if it is one of the ECO's own (a new register), since its setup time
-# falls with its threshold voltage.
+# A launch or capture register is added only if it is one of the ECO's own (a new register); the
+# released registers are frozen. A new launch register comes first, since its clock-to-output falls
+# with its threshold voltage: on r36's swapped database the new counter's saturation paths still
+# missed by up to 15.3 ps from stall_cycles[3] and [1], both LVT, and those two at SLVT took the
+# worst setup at SS to +4.9 ps with hold unchanged (outside make). The capturing register comes
+# last, since its setup time falls with its threshold voltage.
 proc swap_candidates {path_end} {
     global new_register_names
-    set cells [path_instances $path_end]
+    set cells {}
+    set start [get_property $path_end startpoint]
+    if {![get_property $start is_port]} {
+        set inst [pin_instance $start]
+        if {$inst ne "NULL" && [dict exists $new_register_names [$inst getName]] && ![vt_fixed $inst 1]} {
+            lappend cells [list $inst $start]
+        }
+    }
+    lappend cells {*}[path_instances $path_end]
     set endpoint [get_property $path_end endpoint]
     set inst [pin_instance $endpoint]
     if {$inst ne "NULL" && [dict exists $new_register_names [$inst getName]] && ![vt_fixed $inst 1]} {
@@ -119,7 +130,7 @@ close $handle
 if {[dict size $new_register_names] != 35} {
     error "eco_v2_timing: [dict size $new_register_names] new registers in $report_dir/eco_v2_changes.rpt, expected 35"
 }
-puts "eco_v2_timing: [dict size $new_register_names] new registers may be swapped where they capture"
+puts "eco_v2_timing: [dict size $new_register_names] new registers may be swapped where they launch or capture"
 
 # Repair setup by swapping each failing path's cells to their fastest twins, launch side first
 # The paths short after the route share their first cells (u_regs.state[0]'s decode feeds twenty
