@@ -1119,8 +1119,9 @@ swaps alone. A twin keeps the outline, the pin shapes and the wires, so no
 cell moves, no net is routed again and the routed extraction stays the
 timing's. Each endpoint below 3 ps of setup has its worst path, over every
 path group, walked from the launch side, so that a cell shared by many
-failing paths is tried first; the launch register is left out, and a new
-register is tried last where it captures. A swap stays if it raises the
+failing paths is tried first. A new register is tried first where it
+launches the path and last where it captures it; a released register is
+left out. A swap stays if it raises the
 endpoint's slack, keeps the endpoint's hold slack at 1 ps and keeps the
 design's worst setup and hold slack at their floors. Hold misses left then
 take slower twins. The stage lists its swaps, saves ``eco_7_timing.odb``,
