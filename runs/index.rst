@@ -396,7 +396,7 @@ names.
      - :doc:`r35_eco_slew_margin`
    * - r36
      - 2203fdd, ebce7ce
-     - kit-update level on r35's database: constraints read between two readings of the extraction, as sign-off does; two hit_data clock leaves slowed by threshold-voltage swaps; swaps alone (4 cells); sign-off PASS amrum_spf_eco; what-if of the first level -3.9 ps in the new order
+     - kit-update level on r35's database: constraints read between two readings of the extraction, as sign-off does; two hit_data clock leaves slowed by threshold-voltage swaps; swaps alone (4 cells); sign-off PASS amrum_spf_eco; what-if of the first level -3.9 ps in the new order; version 2 built on it: route clean, setup -15.3 ps at SS after swaps, sign-off FAIL (slack, frozen list, one M2 corner spacing)
      - +5.4 (sign-off, SS)
      - 0
      - +4.0

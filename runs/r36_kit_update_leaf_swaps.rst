@@ -135,3 +135,82 @@ ECO running beside both:
   guard is missed at SS by 1.1 ps (the limit of 80 ps is met). The earliest
   sinks at SS are still ``hit_data`` registers, on a leaf that was not
   slowed (266.1 ps).
+
+Version 2 on the new kit-update level
+-------------------------------------
+
+``make v2-eco`` (commit ebce7ce; the version-2 stages read each extraction
+in sign-off's order since 6b5d690) ran from 23:27 to 02:10 on this run's
+kit-update database, beside that level's sign-off. ``runs/r36_v2_final.png``
+shows the layout, the ECO's cells in magenta.
+
+==========================================  ===================================
+Step                                        Figure
+==========================================  ===================================
+Carry-over and repair                       457 added, 88 removed, 0 resized:
+                                            545 of 42,675 (1.28%), no banned
+                                            cell; 44 released nets tapped; on
+                                            the global route, setup -413.4 ps
+                                            at SS before the repair and +5.1 ps
+                                            after it, hold +4.0 ps at FF
+Route of the changed nets                   680 nets, 44,194 held; 0 markers
+                                            in one pass (809 s, 12.5 GB), no
+                                            mend round; no held net changed
+Routed timing                               setup -49.2 ps at SS (24 endpoints
+                                            below 0), hold +4.0 ps at FF
+Threshold-voltage swaps                     51 for setup (41 new gates, 10
+                                            capturing new registers), 0 slew,
+                                            0 hold; 5,449 s in all
+Final (extracted again)                     **setup -15.3 ps at SS**, 4
+                                            endpoints below 0, all
+                                            ``u_regs.stall_cycles[*]`` (the new
+                                            counter's saturation chain of
+                                            eight OR5 gates, all SLVT); hold
+                                            +4.0 ps at FF
+==========================================  ===================================
+
+The worst path runs from ``u_regs.stall_cycles[3]`` (launched at 317.4 ps
+of clock insertion, an LVT register) to ``stall_cycles[30]`` (captured at
+264.9 ps). The stage left the launch register out, since its rule was that
+launch registers are released ones. Outside make, the procedure of commit
+390d9e6 (a new register tried first where it launches) on this final
+database swapped ``stall_cycles[3]`` and ``stall_cycles[1]`` to SLVT and
+read setup +4.9 ps at SS with hold unchanged. That stage has not run
+through make.
+
+Version 2's sign-off run (``make signoff-v2-level
+V2_SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` with its six project checks, from
+02:10):
+
+- **SIGNOFF FAIL amrum_spf_v2**: 25 passed; failed: frozen, routing, DRC
+  and slack; antenna, rebuilt, levels, faults and record not applicable.
+  Not signed off. The run's figures, which ``--record`` wrote into the
+  clone's ``runs/signoff.csv``, were not taken: the committed
+  ``amrum_spf_v2`` rows stay r32's.
+- slack: setup/func/SS -15.3 ps, ``stall_cycles[3]`` to
+  ``stall_cycles[30]``, 4 of 31,308 endpoints (as the stage's reading).
+- frozen (5 of 7): the configuration's list of removed released cells named
+  the synthesis of the earlier RTL, so 58 changes were unlisted and 57
+  listed names matched nothing (fixed after the run, below).
+- routing and DRC: one M2 corner-to-corner spacing marker (20 nm rule) at
+  (138.52, 53.79) um, between the released net ``cand_beat_bytes[3]`` and
+  the new register ``u_regs.stall_cycles[8]``. The route stage's own check
+  reported none.
+- Passed among the rest: electrical (13 of 13), crossings (8 of 8), LVS,
+  gate simulation (20 of 20), IR, power and mutants (survivors 22, 96 and
+  110, as the other levels).
+
+The project's checks beside it: ``v2-eco-counts`` (545 changed, 1.28%,
+under 2%; no banned instance), ``v2-clock-report`` (insertion 339.2 /
+276.6 / 253.2 ps and skew 73.1 / 60.2 / 66.2 ps at SS / TT / FF; the 72 ps
+guard missed at SS), ``v2-cell-report`` (SLVT 8.1%), ``v2-reset-sim`` and
+``v2-reset-skew-sim`` (2 runs) passed. The run script named these checks
+although ``signoff-v2-level`` already runs them, so each ran twice at once
+in the same work folders: one ``v2-scan-sim`` passed (all 8 chains, 14,423
+flops) and the other failed to compile a netlist that the first was
+rewriting. The failure is the script's, not the design's, and is listed.
+
+After the run, commit 9b3d3fe replaced the frozen list in ``signoff/amrum_spf_v2.toml``
+with the ECO's report of removed cells from this run (88 names), and
+``signoff run signoff/amrum_spf_v2.toml --only frozen`` with its own
+``--out`` on the same databases passed (7 of 7, SIGNOFF PARTIAL).

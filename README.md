@@ -29,7 +29,8 @@ from the `signoff` command counts as signed off.
 
 **Status: the RTL changed at commit 71e9193; on it the first level is
 signed off (run r35, SIGNOFF PASS amrum_spf) and so is the kit-update level
-(run r36, SIGNOFF PASS amrum_spf_eco); version 2 is not yet.** Since that
+(run r36, SIGNOFF PASS amrum_spf_eco); version 2 is not (run r36, SIGNOFF
+FAIL amrum_spf_v2).** Since that
 commit `rst_core_n` has one synchronizer, whose output gates `in_ready` and
 `hit_valid` as well as resetting the logic behind them, so that both go into
 reset at the same edge (specification, Resets and modes); before it, the
@@ -50,8 +51,19 @@ targets and not limits: the kit update's what-if on the first level misses
 setup by 3.9 ps at SS (guard +15 ps), on `u_hit_queue.hit_data[*]` from
 `hit_ready`, and the clock skew at SS misses the 72 ps guard by 1.7 ps
 (first level) and 1.1 ps (kit-update level), with the 80 ps limit met.
-Version 2 is being built from this RTL; its signed-off database below is of
-the RTL before commit 1e04bb6.
+**Version 2 is not signed off on this RTL.** Run r36 built it by make on the
+new kit-update database (1.28% of instances changed, its 680 changed nets
+routed with no marker by the router's own check) and its sign-off run gave
+SIGNOFF FAIL amrum_spf_v2: setup at SS -15.3 ps on the new counter's
+saturation paths (`u_regs.stall_cycles[3]` to `[30]`), one M2
+corner-to-corner spacing marker between a released net and a new register
+(routing and DRC), and the frozen check's list of removed cells, which
+named the earlier RTL's synthesis (corrected after the run, commit
+9b3d3fe, and passed alone on the same databases). The timing stage now
+also tries a new register where it launches a failing path (commit
+390d9e6); run outside make on r36's database, that took setup to +4.9 ps,
+but the stage has not run through make. Version 2's signed-off figures
+below (r32) are of the RTL before commit 1e04bb6.
 
 Release 1.1, `make signoff RELEASE=1` in a clean clone of 7524c74 beside the
 locked limits, with an empty build folder and nothing else on the machine,
@@ -68,7 +80,7 @@ no sign-off run; run r32 (commit 708bb05) later built and signed it off
 outside a release run. `runs/release_1_1.rst` gives what was run and what was
 not; `runs/release_1_0.rst` is release 1.0's record.
 
-**Version 2 (`amrum_spf_v2`): signed off in run r32 (SIGNOFF PASS) on the RTL before commit 1e04bb6, not yet in a release run, and not yet built from the current RTL.** Its RTL, testbench, model and
+**Version 2 (`amrum_spf_v2`): signed off in run r32 (SIGNOFF PASS) on the RTL before commit 1e04bb6, not yet in a release run; built from the current RTL in run r36, where its sign-off failed (status above).** Its RTL, testbench, model and
 case changes are patches under `eco/`, and its bench passes on the patched
 copies (10 runs; mutants 29 of 30 and 18 of 20 caught, coverage 100% of
 lines and 99.5% of branches). The ECO script carries it into the kit-update
