@@ -41,9 +41,11 @@ the released levels, so a chip floorplan and its routing to the block stay
 as they are. What differs at the ports is the register map: ID reads
 0x5350_0220, and word 0x09 holds STALL_CYCLES (Amrum-SPF interface document,
 section Register port). A driver can tell the versions apart by the version
-field of ID. Version 2 is routed and signed off in run r32 (SIGNOFF PASS,
-setup +3.2 ps at SS on the kit update's extraction), though not yet in a
-release run, and ``make handoff-v2`` writes its views into
+field of ID. Version 2 was routed and signed off in run r32 (SIGNOFF PASS,
+setup +3.2 ps at SS on the kit update's extraction) on the RTL before commit
+1e04bb6, though not in a release run; built on the present RTL in run r36,
+its sign-off failed (setup -15.3 ps at SS on the new counter's paths, and
+one M2 spacing marker), and ``make handoff-v2`` writes its views into
 ``build/amrum_spf_v2/handoff/`` under the same file names.
 
 
