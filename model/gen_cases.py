@@ -1199,6 +1199,7 @@ def boundaries():
         SubPattern(list(b"Q?RSTU?V"), 0b10111101, 0x6004, 3, 15),
         SubPattern.ending(b"xy", 0x6005, 4, 7),
         SubPattern.ending(b"y", 0x6006, 4, 8),
+        SubPattern(list(b"K......L"), 0b10000001, 0x6007, 5, 0),
     ]
     case.load(patterns)
     case.write(ADDR_CTRL, 1)
@@ -1310,6 +1311,26 @@ def boundaries():
             absent = end - 7 + position
             holes[absent // 8] = holes.get(absent // 8, 0xFF) & ~(1 << (absent % 8)) & 0xFF
         case.send(split_beats(payload, 0x700 + lane, holes=holes), wait=False)
+    case.op(OP_WAIT_SENT)
+    case.idle_check()
+
+    # a sub-pattern whose oldest position lies in the beat before, for every window that reaches
+    # back: it hits inside a unit, and not at a unit's first beat, where the beat before belongs to
+    # the previous unit, whether that unit ended or was still open
+    case.phase("previous unit")
+    for lane in range(7):
+        earlier = [ord(".")] * 8
+        earlier[lane + 1] = ord("K")
+        later = [ord(".")] * 8
+        later[lane] = ord("L")
+        case.send([
+            beat(earlier, True, False, 0x800 + lane),
+            beat(later, False, True),
+            beat(earlier, True, True, 0x810 + lane),
+            beat(later, True, True, 0x820 + lane),
+            beat(earlier, True, False, 0x830 + lane),
+            beat(later, True, True, 0x840 + lane),
+        ], wait=False)
     case.op(OP_WAIT_SENT)
     case.idle_check()
 

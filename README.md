@@ -176,6 +176,15 @@ busy, so no output changes. Mutant 110 inverts the load condition of
 `reg_rdata`, which then changes only outside the `reg_ack` cycle, where the
 interface leaves `reg_rdata` undefined.
 
+The `boundaries` case's phase "previous unit" holds the candidate queue's
+mask of present bytes from the beat before. A sub-pattern whose oldest
+position lies in that beat (`K......L`, mask 0x81) hits inside a unit, and
+must not hit at a unit's first beat, whether the unit before it ended or was
+still open, for each of the seven windows that reach back. With a constant 1
+or 64 in place of the 0 that `rtl/spf_cand_queue.sv` writes as that mask at
+a unit's first beat, the run fails (each seen in Verilator on the changed
+RTL).
+
 The project's own checks cover what `signoff` does not measure: clock
 insertion, skew and clock-pin slew at every sink beside the guard band
 (`make clock-report`), the kit update's what-if timing (`make whatif`), a
