@@ -93,7 +93,7 @@ CI_SIGNOFF_DIR := build/signoff_ci
 CI_BENCH_CHECKS := lock,design,bench,mutants,coverage
 CI_JOBS ?= 2
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-bench ci-layout ci-reset-skew
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-bench ci-layout ci-reset-skew v2-clearance-test
 
 # The reset skew test of both versions' RTL, about a minute each
 ci-reset-skew:

@@ -1050,7 +1050,10 @@ query and saves a database:
    route. Held wires and the new cells' shapes are both fixed for the route,
    so the router cannot mend a fault between them. A new cell fails when its
    pins or obstructions come closer to a held wire than the layer's spacing
-   (end-to-end spacing along the wire, plain spacing across it). An ECO
+   (end-to-end spacing along the wire, plain spacing across it), or lie
+   corner to corner with one, overlapping in neither direction, less than
+   the kit's corner-to-corner spacing of 0.020 um on M2 and M3 apart in
+   both directions. An ECO
    gate (the ``eco_v2_`` prefix) also fails when one of its signal pins
    keeps too few M2 landings: a landing is an M2 track across the M1 pin
    with room for the kit's minimum M2 patch and the end-to-end spacing to
@@ -1214,6 +1217,12 @@ it runs.
        shift through every chain with the listing that the ECO writes (every
        scan flop of the netlist listed), the cell report, and the reset
        simulation and reset skew test of the patched RTL and testbench.
+   * - ``tests/corner_spacing_test.tcl`` (``make v2-clearance-test``)
+     - Builds a block with one scan flop and one M2 wire beside the flop's
+       highest M2 shape, at nine placements, and fails unless the check
+       that keeps version 2's new cells clear of held wires finds a
+       conflict exactly where the kit's plain, end-to-end or
+       corner-to-corner spacing is broken. It needs no database.
 
 ``make signoff`` first builds the databases of all three levels. It then
 runs the ``signoff`` command on ``amrum_spf`` and on ``amrum_spf_eco`` side
@@ -1224,5 +1233,5 @@ database cannot be built, the first two levels are still signed off,
 version 2 gets no sign-off run, and ``make signoff`` fails and says so. CI runs
 ``check-floorplan`` on the placed design, the early sign-off of every level
 (version 2's on its reference netlist), version 2's lock, design and
-testbench checks on its patched copies, and the reset skew test of both
-versions.
+testbench checks on its patched copies, the reset skew test of both
+versions, and the clearance test.

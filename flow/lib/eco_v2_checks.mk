@@ -1,6 +1,6 @@
 # Amrum-SPF version 2, the project's own checks
 
-.PHONY: v2-eco-counts v2-clock-report v2-scan-sim v2-cell-report v2-reset-sim v2-reset-skew-sim
+.PHONY: v2-eco-counts v2-clock-report v2-scan-sim v2-cell-report v2-reset-sim v2-reset-skew-sim v2-clearance-test
 
 # Name the inputs under check
 # Another database, listing or RTL copy can be named, for example a bad input, with its reports
@@ -108,3 +108,12 @@ v2-reset-skew-sim: $(V2_DESIGN)
 
 # make signoff runs these beside the level's sign-off
 V2_PROJECT_CHECKS := v2-eco-counts v2-clock-report v2-scan-sim v2-cell-report v2-reset-sim v2-reset-skew-sim
+
+# Test the check that keeps new cells clear of held wires against the kit's spacing rules
+# The ECO's placement and the route stage's access check both rely on it, and the route never
+# mends a fault between a held wire and a new cell. It needs no database and runs in CI.
+# SHAPES_TCL names another copy of the procedures, such as a bad input.
+v2-clearance-test:
+	@mkdir -p $(V2_BUILD_DIR)/reports
+	@set -o pipefail; openroad -no_init -exit tests/corner_spacing_test.tcl 2>&1 \
+	    | tee $(V2_BUILD_DIR)/reports/corner_spacing_test.rpt | grep -e '^corner_spacing_test' -e 'TEST'

@@ -128,24 +128,49 @@ proc wire_index {nets layer_names bin} {
     return $index
 }
 
+# Return the corner-to-corner spacing of a routing layer in database units, or 0
+# The kit's technology LEF gives M2 and M3 a convex-corner spacing of 0.020 um
+# (LEF58_CORNERSPACING), which sign-off's drc checks as M2.S.6 and M3.S.6. On M1 it equals the
+# plain spacing, which the clearance already keeps.
+proc layer_corner_spacing {layer} {
+    if {[$layer getType] ne "ROUTING" || [$layer getName] ni {M2 M3}} {
+        return 0
+    }
+    return [expr {round(0.020 * [[$layer getTech] getDbUnitsPerMicron])}]
+}
+
 # Return the indexed wires that come closer to a cell's pins or obstructions than the clearance
-# Each item is a wire's box as indexed, {LAYER x1 y1 x2 y2 NET}, once.
+# A wire conflicts with a cell box of its layer when it enters the box grown by the clearance
+# (layer_clearance), or when the two lie corner to corner, overlapping in neither x nor y, less
+# than the corner spacing apart in both x and y (layer_corner_spacing). The corner test is the
+# square about the corner, which holds the round one that the rule states. Each item is a wire's
+# box as indexed, {LAYER x1 y1 x2 y2 NET}, once.
 proc cell_wire_conflicts {inst index bin} {
     set conflicts {}
     foreach item [cell_shapes $inst] {
-        lassign $item layer x1 y1 x2 y2
+        lassign $item layer c1 d1 c2 d2
         set layer_name [$layer getName]
         lassign [layer_clearance $layer] clear_x clear_y
-        set x1 [expr {$x1 - $clear_x}]
-        set x2 [expr {$x2 + $clear_x}]
-        set y1 [expr {$y1 - $clear_y}]
-        set y2 [expr {$y2 + $clear_y}]
-        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
-            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        set corner [layer_corner_spacing $layer]
+        set x1 [expr {$c1 - $clear_x}]
+        set x2 [expr {$c2 + $clear_x}]
+        set y1 [expr {$d1 - $clear_y}]
+        set y2 [expr {$d2 + $clear_y}]
+        set reach_x [expr {max($clear_x, $corner)}]
+        set reach_y [expr {max($clear_y, $corner)}]
+        for {set i [expr {($c1 - $reach_x) / $bin}]} {$i <= ($c2 + $reach_x) / $bin} {incr i} {
+            for {set j [expr {($d1 - $reach_y) / $bin}]} {$j <= ($d2 + $reach_y) / $bin} {incr j} {
                 if {![dict exists $index $i,$j]} continue
                 foreach wire [dict get $index $i,$j] {
                     lassign $wire wire_layer a1 b1 a2 b2
-                    if {$wire_layer eq $layer_name && $x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+                    if {$wire_layer ne $layer_name} continue
+                    if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+                        lappend conflicts $wire
+                        continue
+                    }
+                    set gap_x [expr {max($a1 - $c2, $c1 - $a2)}]
+                    set gap_y [expr {max($b1 - $d2, $d1 - $b2)}]
+                    if {$gap_x >= 0 && $gap_y >= 0 && $gap_x < $corner && $gap_y < $corner} {
                         lappend conflicts $wire
                     }
                 }

@@ -196,6 +196,10 @@ mode's hold exception at the macros' write data (`make shift-fanout`). At
 the ECO level they count the instances that the ECO changed and those that
 the kit update bans (`make eco-counts`), and repeat the clock report and the
 chain shift on its database (`make eco-clock-report`, `make eco-scan-sim`).
+`make v2-clearance-test` holds the check that keeps version 2's new cells
+clear of held wires, which the ECO's placement and its route's access check
+both use, to the kit's spacing rules; it has been seen to fail on the
+procedures without the corner-to-corner rule (two of its nine placements).
 `make eco-counts` has been seen to fail on a database with 7,008 swaps and
 on one with a planted SLVT XOR2, and the clock report on the ECO level's
 database against a 60 ps skew limit.
@@ -224,7 +228,7 @@ counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutant and coverage checks, the flow through detailed placement, the early sign-off of every level and the floorplan check, and version 2's lock, design and bench checks on its patched copies, and the reset skew test of both versions |
+| `make ci` | The test command: lock, design, bench, mutant and coverage checks, the flow through detailed placement, the early sign-off of every level and the floorplan check, version 2's lock, design and bench checks on its patched copies, the reset skew test of both versions, and the clearance test of version 2's held-wire check |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement |
 | `make cts`, `make groute`, `make route` | Clock tree, global and detailed routing |
 | `make eco` | Slew, hold and setup repair on the routed database, on extracted parasitics (setup on the kit update's extraction too): threshold-voltage swaps of gates and registers first, which move no wire, then, for what the swaps leave, new or resized cells (slew repaired to 25% below its limit) and a new global and detailed route of the whole design, after which the swaps run again on the new route's extraction |
@@ -236,6 +240,7 @@ counts as signed off.
 | `make v2-repair`, `make v2-route`, `make v2-timing` | The version-2 ECO on the kit-update level's final database: cones copied, scan, clock leaves, placement and repair on the global route; then the route of the changed nets; then threshold-voltage swaps on the routed extraction and the final views |
 | `make signoff-v2`, `make handoff-v2` | Version 2's whole sign-off run and hand-off views |
 | `make v2-eco-counts`, `make v2-clock-report`, `make v2-scan-sim`, `make v2-cell-report`, `make v2-reset-sim`, `make v2-reset-skew-sim` | Version 2's own checks: changed and banned instances and rerouted nets against the start, clock figures, a shift through every chain with the new listing, cell counts, and the reset simulation and reset skew test of the patched RTL |
+| `make v2-clearance-test` | The check that keeps version 2's new cells clear of held wires, run on one scan flop and an M2 wire at nine placements against the kit's plain, end-to-end and corner-to-corner spacing (`SHAPES_TCL` takes another copy of its procedures, such as a bad input); needs no database |
 | `make clock-report` | Core clock insertion, skew and clock-pin slew at SS, TT and FF, each beside its limit and the guard band |
 | `make whatif` | The final database timed with the kit update's scaled extraction (setup at SS, clock figures at every corner) |
 | `make kit-update` | Writes the kit update's scaled RC settings and extraction rules into the build folder, and lists the banned cells |
@@ -259,7 +264,7 @@ content of its inputs changes. `build/` may be a link to a cache folder.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `eco/` | Version 2's patches to the RTL, bench, model and case generator, and the generator of its design description |
-| `tb/`, `tests/` | Self-checking bench, its vectors, and the scan and reset benches |
+| `tb/`, `tests/` | Self-checking bench, its vectors, the scan and reset benches, and the clearance test of version 2's held-wire check |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by mode: `func`, `scan_shift`, and the crossings |
 | `flow/` | Tcl flow library (`flow/lib/`) and the block's settings (`flow/amrum_spf/`) |
