@@ -20,20 +20,23 @@ locked limits) signed off both levels again with the same figures; its run
 did not write the views. All of these are of the RTL before commit 1e04bb6.
 The RTL of commit 71e9193 gates ``in_ready`` and ``hit_valid`` with the core
 reset synchronizer itself (Amrum-SPF specification, Resets and modes) and
-changes no port. Run r35 laid out the first level from it and signed it off
-(SIGNOFF PASS ``amrum_spf``); run r36 re-closed the kit-update level on that
-database by four threshold-voltage swaps, two of them on clock leaf buffers
-of the ``hit_data`` registers (SIGNOFF PASS ``amrum_spf_eco``). The timing
-views of that RTL have not been written yet. Run r33 built the first level
+changes no port. Run r37 built all three levels from it by make, in one
+chain from an empty build folder, and signed each off (SIGNOFF PASS
+``amrum_spf``, ``amrum_spf_eco`` and ``amrum_spf_v2``); the kit-update level
+differs from the first by three threshold-voltage swaps, one of them the
+clock leaf buffer of nine ``hit_data`` registers. Runs r35 and r36 had
+signed off the first two levels on an earlier build of the same inputs,
+whose route differed. The timing views of that RTL have not been written
+yet. Run r33 built the first level
 from the intermediate RTL of commit 1e04bb6, and where a figure here comes
 from r33 it says so. The block is delivered at two levels: ``amrum_spf``, the first
 closure on the installed kit, and ``amrum_spf_eco``, the same layout re-closed
 by ECO on the updated kit. In r21 the kit-update ECO changed no instance, so
-both levels had one netlist, one layout and one set of pins. In r36 it
-changed four cells to other threshold voltages (two of them clock leaf
-buffers), which keep their outline, pins and wires: the levels share
-placement, wiring and pins, their netlists differ in those four masters, and
-their timing views also differ by the update's extraction.
+both levels had one netlist, one layout and one set of pins. In r37 it
+changed three cells to other threshold voltages (one of them a clock leaf
+buffer), which keep their outline, pins and wires: the levels share
+placement, wiring and pins, their netlists differ in those three masters,
+and their timing views also differ by the update's extraction.
 
 Version 2 of the block (``amrum_spf_v2``) is a functional ECO on the layout
 of ``amrum_spf_eco``. Its outline, pins, pin order and ports are those of
@@ -43,9 +46,9 @@ as they are. What differs at the ports is the register map: ID reads
 section Register port). A driver can tell the versions apart by the version
 field of ID. Version 2 was routed and signed off in run r32 (SIGNOFF PASS,
 setup +3.2 ps at SS on the kit update's extraction) on the RTL before commit
-1e04bb6, though not in a release run; built on the present RTL in run r36,
-its sign-off failed (setup -15.3 ps at SS on the new counter's paths, and
-one M2 spacing marker), and ``make handoff-v2`` writes its views into
+1e04bb6, and on the present RTL in run r37 (SIGNOFF PASS, setup +3.3 ps
+at SS and hold +1.8 ps at FF on the kit update's extraction), neither in a
+release run; ``make handoff-v2`` writes its views into
 ``build/amrum_spf_v2/handoff/`` under the same file names.
 
 

@@ -7,9 +7,9 @@ setup uncertainty. Before the clock tree, clocks are ideal and parasitics are
 placement estimates. A dash means the stage was not reached.
 
 ``runs/signoff.csv`` is written by ``signoff run --record``; the one committed
-holds r35's whole run of ``amrum_spf`` and r36's of ``amrum_spf_eco`` (both on
-the RTL of commit 71e9193), and r32's of ``amrum_spf_v2``, in rows of their
-names.
+holds r37's whole runs of all three levels (``amrum_spf``, ``amrum_spf_eco``
+and ``amrum_spf_v2``, on the RTL of commit 71e9193, built in one chain from
+an empty build folder), in rows of their names.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +404,13 @@ names.
      - no new route; deck passes (sign-off)
      - 8,485.7
      - :doc:`r36_kit_update_leaf_swaps`
+   * - r37
+     - 913ee93, 53f7d10
+     - all three levels from an empty build folder; version 2 with the corner-spacing rule in its clearance check; sign-off PASS amrum_spf, amrum_spf_eco and amrum_spf_v2; what-if of the first level -1.9 ps
+     - +3.4 (sign-off, SS); +6.8 kit update; +3.3 version 2
+     - 0
+     - +6.9; +6.3; +1.8
+     - 0
+     - deck passes (sign-off, all three levels)
+     - 8,485.5
+     - :doc:`r37_rebuild_and_v2_corner_spacing`

@@ -27,43 +27,38 @@ the updated kit (banned cells, wire capacitance raised by 10% on M1 to M4 and
 functional ECO on the released layout of `amrum_spf_eco`. Only SIGNOFF PASS
 from the `signoff` command counts as signed off.
 
-**Status: the RTL changed at commit 71e9193; on it the first level is
-signed off (run r35, SIGNOFF PASS amrum_spf) and so is the kit-update level
-(run r36, SIGNOFF PASS amrum_spf_eco); version 2 is not (run r36, SIGNOFF
-FAIL amrum_spf_v2).** Since that
-commit `rst_core_n` has one synchronizer, whose output gates `in_ready` and
-`hit_valid` as well as resetting the logic behind them, so that both go into
-reset at the same edge (specification, Resets and modes); before it, the
-port gates had synchronizers of their own. Run r35
-(`runs/r35_eco_slew_margin.rst`) laid out the first level from this RTL; its
-whole sign-off run gave **SIGNOFF PASS amrum_spf** (28 checks passed; setup
-+2.2 ps and hold +4.6 ps). Run r36 (`runs/r36_kit_update_leaf_swaps.rst`)
-re-closed the kit-update level on r35's database with the ECO of commit
-ebce7ce, which now times each extraction in sign-off's order (extraction,
-constraints, extraction) and may slow the clock leaf of a register captured
-from an input port: four threshold-voltage swaps, two of them on leaf
-buffers of the `hit_data` registers, and no new cell or wire. Its whole
-sign-off run gave **SIGNOFF PASS amrum_spf_eco** (29 checks passed; setup
-+5.4 ps, hold +4.0 ps). The figures of both runs are the `amrum_spf` and
-`amrum_spf_eco` rows of `runs/signoff.csv`. The project's checks of both
-databases passed except two guards of the first closure, which are its own
-targets and not limits: the kit update's what-if on the first level misses
-setup by 3.9 ps at SS (guard +15 ps), on `u_hit_queue.hit_data[*]` from
-`hit_ready`, and the clock skew at SS misses the 72 ps guard by 1.7 ps
-(first level) and 1.1 ps (kit-update level), with the 80 ps limit met.
-**Version 2 is not signed off on this RTL.** Run r36 built it by make on the
-new kit-update database (1.28% of instances changed, its 680 changed nets
-routed with no marker by the router's own check) and its sign-off run gave
-SIGNOFF FAIL amrum_spf_v2: setup at SS -15.3 ps on the new counter's
-saturation paths (`u_regs.stall_cycles[3]` to `[30]`), one M2
-corner-to-corner spacing marker between a released net and a new register
-(routing and DRC), and the frozen check's list of removed cells, which
-named the earlier RTL's synthesis (corrected after the run, commit
-9b3d3fe, and passed alone on the same databases). The timing stage now
-also tries a new register where it launches a failing path (commit
-390d9e6); run outside make on r36's database, that took setup to +4.9 ps,
-but the stage has not run through make. Version 2's signed-off figures
-below (r32) are of the RTL before commit 1e04bb6.
+**Status: the RTL changed at commit 71e9193; on it all three levels are
+signed off in run r37 (SIGNOFF PASS amrum_spf, amrum_spf_eco and
+amrum_spf_v2), built by make in one chain from an empty build folder, none
+of them yet in a release run.** Since that commit `rst_core_n` has one
+synchronizer, whose output gates `in_ready` and `hit_valid` as well as
+resetting the logic behind them, so that both go into reset at the same
+edge (specification, Resets and modes); before it, the port gates had
+synchronizers of their own. Run r37 (`runs/r37_rebuild_and_v2_corner_spacing.rst`)
+built the first level and the kit-update ECO at commit 913ee93 and version
+2 at commit 53f7d10, whose version-2 placement and access check keep the
+kit's corner-to-corner spacing between new cells and held wires. The first
+level: setup +3.4 ps and hold +6.9 ps (28 checks passed). The kit-update
+level, by three threshold-voltage swaps, one of them the clock leaf buffer
+of nine `hit_data` registers, and no new cell or wire: setup +6.8 ps, hold
++6.3 ps (29 passed). Version 2: 543 instances changed (1.27%), its 678
+changed nets routed with no marker, 13 threshold-voltage swaps for setup
+(seven of them new `stall_cycles` registers); setup +3.3 ps and hold
++1.8 ps, routing and DRC clean (29 passed). The three levels' figures are
+the rows of `runs/signoff.csv`. The project's checks of all three passed
+except one guard of the first closure, its own target and not a limit: the
+kit update's what-if on the first level misses setup by 1.9 ps at SS (guard
++15 ps), on `u_hit_queue.hit_data[50]` from `hit_ready`. The kit-update
+level's clock insertion at SS (343.4 ps) misses the 340 ps guard, with the
+350 ps limit met. On this machine the first level's route and ECO came out
+different from runs r34 and r35 of the same inputs (seven route iterations
+instead of five, 117 changed cells in the ECO stage instead of 140), so
+r37's databases are not r35's and r36's; why is not known. Runs r35 and r36
+signed off the first two levels on that earlier build, and r36's version 2
+failed sign-off on one M2 corner-to-corner spacing marker between a held net
+and a new register, a placement that the clearance check now rejects; r37
+did not reproduce r36's layout, so that it clears that marker itself is not
+shown.
 
 Release 1.1, `make signoff RELEASE=1` in a clean clone of 7524c74 beside the
 locked limits, with an empty build folder and nothing else on the machine,
@@ -80,7 +75,7 @@ no sign-off run; run r32 (commit 708bb05) later built and signed it off
 outside a release run. `runs/release_1_1.rst` gives what was run and what was
 not; `runs/release_1_0.rst` is release 1.0's record.
 
-**Version 2 (`amrum_spf_v2`): signed off in run r32 (SIGNOFF PASS) on the RTL before commit 1e04bb6, not yet in a release run; built from the current RTL in run r36, where its sign-off failed (status above).** Its RTL, testbench, model and
+**Version 2 (`amrum_spf_v2`): signed off in run r37 (SIGNOFF PASS) on the present RTL, and earlier in run r32 on the RTL before commit 1e04bb6; not yet in a release run.** The figures in this paragraph and in the version-2 table below are r32's, on the earlier RTL; r37's are in the status above and in its record. Its RTL, testbench, model and
 case changes are patches under `eco/`, and its bench passes on the patched
 copies (10 runs; mutants 29 of 30 and 18 of 20 caught, coverage 100% of
 lines and 99.5% of branches). The ECO script carries it into the kit-update
@@ -105,7 +100,7 @@ cause of r24's difference is not known.
 
 ## Targets and results
 
-Figures are from release 1.0 (commit 70fd01e), and release 1.1 (commit 7524c74) gave the same, both on the RTL before commit 1e04bb6 (the figures of runs r33 to r35 on later RTL are in their records; r35's sign-off figures of the first level are also in `runs/signoff.csv`): the whole sign-off runs of
+Figures are from release 1.0 (commit 70fd01e), and release 1.1 (commit 7524c74) gave the same, both on the RTL before commit 1e04bb6 (the figures of runs r33 to r37 on later RTL are in their records; r37's sign-off figures of all three levels are in `runs/signoff.csv`): the whole sign-off runs of
 both levels under the release bars and the project's checks that it ran on
 the same databases. Every figure equals r21's (stages at 6077226, sign-off at
 8683181), whose record the release was compared with. The guard band is the first closure's
